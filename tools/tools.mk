@@ -4,6 +4,8 @@ SYNTH_REFERENCE = gatesyn ref
 
 # place and route, which takes OpenROAD's commands
 PNR = laypnr -threads $(THREADS) -no_splash -exit
+# the router's own settings for the top's stages
+nlf_top_ROUTER_SETTINGS = tools/router_top.tcl
 
 # equivalence
 comma = ,
