@@ -31,11 +31,25 @@ signoff-bench:
 	  $(SIGNOFF) run signoff/$$level.toml --only lock,design,bench,coverage,mutants || exit 1; \
 	done
 
-# the whole sign-off of each level, lane first
+# Every level from its RTL to GDS and the hand-off views, the own checks on the final layouts (scan shift
+# through every chain, cell shares, four-state reset check, flat timing of both levels with the clock
+# figures, each with its bad input), then the whole sign-off of each level, lane first. Every step runs,
+# and the target fails at the end if any of them failed.
+SIGNOFF_JOBS ?= 4
+signoff_steps = lane-gds lane-final-views top-final top-gds top-views handoff
+signoff_checks = checks checks-bad flat-timing flat-timing-bad
 signoff:
-	@for level in $(LEVELS); do \
-	  $(SIGNOFF) run signoff/$$level.toml || exit 1; \
-	done
+	@status=0; \
+	for step in $(signoff_steps); do \
+	  $(MAKE) --no-print-directory $$step || { echo "FAIL $$step"; exit 1; }; \
+	done; \
+	for step in $(signoff_checks); do \
+	  $(MAKE) --no-print-directory $$step CHECK_STAGE=final || { echo "FAIL $$step"; status=1; }; \
+	done; \
+	for level in $(LEVELS); do \
+	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_JOBS) || { echo "FAIL signoff of $$level"; status=1; }; \
+	done; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)/nlf_lane $(BUILD)/nlf_top $(BUILD)/sim $(BUILD)/signoff

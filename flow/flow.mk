@@ -11,10 +11,11 @@ export PLATFORM_DIR
 export FLOW_DIR = flow
 export TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 
-# kit views: RVT and LVT cells, SRAMs last
+# kit views: RVT and LVT cells, SRAMs last. The kit holds a second fast view of the RVT SIMPLE cells
+# (250407) beside the platform's (211120), which lacks some of their arcs; the platform's alone is read.
 LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
-cell_libs = $(foreach vt,RVT LVT,$(sort $(wildcard $(foreach group,AO INVBUF OA SIMPLE,\
-  $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_*.lib.gz))) $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
+cell_libs = $(foreach vt,RVT LVT,$(filter-out %_nldm_250407.lib.gz,$(sort $(wildcard $(foreach group,AO INVBUF OA SIMPLE,\
+  $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_*.lib.gz)))) $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
 CELL_LEFS = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef
 # OR2x2 is left out because the router's M1 access to its pins breaks the kit deck's V0.M1.AUX.3 rule
 export DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4* DFFASRHQN* DHL* DLL* OR2x2_ASAP7*
@@ -41,7 +42,7 @@ define layout
 @mkdir -p $(BUILD)/$(1)/logs
 @echo "$(1): $(3)"
 @env DESIGN=$(1) STAGE_DIR=$(BUILD)/$(1) SDC=constraints/$(1).sdc CELL_LEFS="$($(1)_LEFS)" TOP_LAYER=$($(1)_TOP_LAYER) \
-  SLOW_LIBS="$($(1)_SLOW_LIBS)" $(4) $(PNR) flow/$(2).tcl > $(BUILD)/$(1)/logs/$(3).log 2>&1 \
+  SLOW_LIBS="$($(1)_SLOW_LIBS)" ROUTER_SETTINGS=$($(1)_ROUTER_SETTINGS) $(4) $(PNR) flow/$(2).tcl > $(BUILD)/$(1)/logs/$(3).log 2>&1 \
   || { tail -30 $(BUILD)/$(1)/logs/$(3).log; exit 1; }
 endef
 
@@ -104,7 +105,7 @@ $(TOP)/synth/synth.v: $(TOP_DESIGN) $(top_files) constraints/nlf_top.sdc tools/s
 	  $(SYNTHESIZE) > $(TOP)/logs/1_synth.log 2>&1 || { tail -30 $(TOP)/logs/1_synth.log; exit 1; }
 	@grep -E '^(cells|registers|area|worst slack)' $(TOP)/synth/synth_results.txt
 
-$(TOP)/2_floorplan.odb: $(TOP)/synth/synth.v $(LANE)/views/nlf_lane.lef flow/top_floorplan.tcl flow/top_pins.tcl flow/top_pdn.tcl $(flow_common) constraints/nlf_top.sdc
+$(TOP)/2_floorplan.odb: $(TOP)/synth/synth.v $(LANE)/views/nlf_lane.lef $(nlf_top_ROUTER_SETTINGS) flow/top_floorplan.tcl flow/top_pins.tcl flow/top_pdn.tcl $(flow_common) constraints/nlf_top.sdc
 	$(call layout,nlf_top,top_floorplan,2_floorplan,NETLIST=$<)
 
 $(TOP)/3_scan.odb: $(TOP)/2_floorplan.odb flow/scan_swap.tcl
@@ -170,7 +171,7 @@ early-lane: $(LANE)/6_place.def
 	$(SIGNOFF) run signoff/nlf_lane.toml --early $(LANE)/6_place.def
 
 early-top: $(TOP)/synth/synth.v
-	$(SIGNOFF) run signoff/nlf_top.toml --early $(TOP)/synth/synth.v
+	$(SIGNOFF) run signoff/nlf_top.toml --early $(TOP)/synth/synth.v -D lane_views=views
 
 # CI: the lane through placement and its checks, and the top's synthesis and constraints
 ci_steps = lane-place lane-equiv early-lane check-floorplan-lane check-floorplan-bad top-synth early-top
@@ -186,7 +187,7 @@ ci-flow:
 .PHONY: top-htree
 top-htree: $(TOP)/7_htree.odb
 
-$(TOP)/7_htree.odb: $(TOP)/6_place.odb flow/top_htree.tcl
+$(TOP)/7_htree.odb: $(TOP)/6_place.odb flow/top_htree.tcl $(nlf_top_ROUTER_SETTINGS)
 	$(call layout,nlf_top,top_htree,7_htree,DB_IN=$<)
 	cat $(TOP)/reports/7_htree.txt
 

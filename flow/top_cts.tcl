@@ -1,5 +1,9 @@
 source $::env(FLOW_DIR)/lane_load.tcl
 source $::env(FLOW_DIR)/lane_report.tcl
+source $::env(FLOW_DIR)/top_hold.tcl
+
+# the router's own settings for the top (ROUTER_SETTINGS)
+source $::env(ROUTER_SETTINGS)
 source scripts/clock_figures.tcl
 
 set db [ord::get_db]
@@ -303,10 +307,13 @@ foreach line [concat $failed $ring_failed] {
 }
 close $out
 
+# Hold is repaired to 5 ps here as at global route, on top of the constraints' 8 ps of hold uncertainty.
+# A margin of 12 ps (top cts 4) padded 4,200 ends here, most of them register-to-register paths that met
+# hold by a few picoseconds.
 repair_design
 repair_timing -setup -setup_margin 10
 set before_hold [stage_figures]
-repair_timing -hold -hold_margin 12
+hold_repair 5
 set after_hold [stage_figures]
 detailed_placement
 check_placement -verbose

@@ -1,85 +1,12 @@
 source $::env(FLOW_DIR)/lane_load.tcl
 source $::env(FLOW_DIR)/lane_report.tcl
 
-# wire length by layer of some nets, from the routed DEF
-proc wire_by_layer {def names} {
-  set handle [open $def]
-  set text [read $handle]
-  close $handle
-  set lengths {}
-  foreach name $names {
-    set start [string first "\n    - $name " $text]
-    if {$start < 0} {
-      error "no net $name in $def"
-    }
-    set words [string map {( " ( " ) " ) "} [string range $text $start [string first ";" $text $start]]]
-    set length [dict create]
-    set layer ""
-    for {set i 0} {$i < [llength $words]} {incr i} {
-      set word [lindex $words $i]
-      if {$word in {ROUTED NEW FIXED COVER}} {
-        incr i
-        set layer [lindex $words $i]
-        set x ""
-      } elseif {$word eq "RECT"} {
-        set i [lsearch -start $i $words )]
-      } elseif {$word eq "(" && $layer ne ""} {
-        lassign [lrange $words [expr {$i + 1}] [expr {$i + 2}]] next_x next_y
-        if {$x ne ""} {
-          set next_x [expr {$next_x eq "*" ? $x : $next_x}]
-          set next_y [expr {$next_y eq "*" ? $y : $next_y}]
-          dict incr length $layer [expr {abs($next_x - $x) + abs($next_y - $y)}]
-        }
-        set x $next_x
-        set y $next_y
-        set i [lsearch -start $i $words )]
-      }
-    }
-    dict set lengths $name $length
-  }
-  return $lengths
-}
+# the router's own settings for the top (ROUTER_SETTINGS)
+source $::env(ROUTER_SETTINGS)
 
 check_placement -verbose
 check_supplies routed
 
-# The database and DEF are written before extraction, which would drop the router's patches. They are
-# removed again if extraction fails, so that no stage is left that looks finished.
-write_db $::env(STAGE_DIR)/final.odb
-write_def $::env(STAGE_DIR)/final.def
-write_verilog $::env(STAGE_DIR)/final.v
-if {[catch {extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules} message]} {
-  file delete $::env(STAGE_DIR)/final.odb $::env(STAGE_DIR)/final.def $::env(STAGE_DIR)/final.v
-  error "extraction: $message"
-}
-write_spef $::env(STAGE_DIR)/final.spef
-read_spef $::env(STAGE_DIR)/final.spef
-set report [write_stage_report final]
-
-# router violations, wire by layer of the H-tree, and the lane taps
-set out [open $report a]
-set handle [open $::env(STAGE_DIR)/reports/10_route_drc.rpt]
-puts $out "detailed route: [regexp -all -line {^violation type:} [read $handle]] violations"
-close $handle
-foreach {name length} [wire_by_layer $::env(STAGE_DIR)/final.def {clk clk_trunk clk_bar_west clk_bar_east}] {
-  puts $out "$name wire: [join [lmap {layer dbu_length} $length { format "%s %.1f um" $layer [expr {$dbu_length / double($dbu)}] }] ", "]"
-}
-
-# lane taps at both corners
-set lanes [lsort -dictionary [lmap cell [get_cells -filter "ref_name == nlf_lane" *] { get_full_name $cell }]]
-foreach corner {ss ff} {
-  set taps {}
-  foreach name $lanes {
-    with_output_to_variable text { report_arrival -scene $corner -digits 2 $name/clk }
-    if {![regexp {\(clk \^\)\s+r\s+([0-9.]+):([0-9.]+)} $text -> early late]} {
-      error "no rising arrival of clk at $name/clk"
-    }
-    lappend taps $late
-  }
-  set spread [expr {[tcl::mathfunc::max {*}$taps] - [tcl::mathfunc::min {*}$taps]}]
-  puts $out [format "lane taps at %s: %s ps, within %.1f ps" $corner [join [lmap tap $taps { format %.1f $tap }] ", "] $spread]
-  if {$spread > $::env(TAP_SPREAD_LIMIT)} {
-    puts $out [format "FAIL lane taps at %s spread over %.1f ps, limit %.1f ps" $corner $spread $::env(TAP_SPREAD_LIMIT)]
-  }
-}
-close $out
+# The final database, DEF and netlist. The router's extraction refuses a layout with faults left, so the
+# parasitics are extracted from the DEF by OpenROAD in a step of their own (flow/extract.tcl).
+save_stage final

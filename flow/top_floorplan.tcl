@@ -1,6 +1,9 @@
 source $::env(FLOW_DIR)/load.tcl
 source $::env(FLOW_DIR)/scan_lib.tcl
 
+# the router's own settings for the top (ROUTER_SETTINGS)
+source $::env(ROUTER_SETTINGS)
+
 set db [ord::get_db]
 set lane_master [$db findMaster nlf_lane]
 set lane_width [expr {[$lane_master getWidth] / double($dbu)}]
@@ -34,6 +37,23 @@ set port_area [expr {[llength [$block getBTerms]] * [$buffer getWidth] * [$buffe
 # the north and south pairs. The spine is 40 um wide unless the top's cells and SRAMs need more at 60 %.
 set channel [expr {37 * $row_height}]
 set height [expr {2 * $lane_height + $channel}]
+# The ring and scan pins on the north edge are reached by vias on the last M4 and M6 tracks below the
+# edge, and a via's M5 enclosure reaches 27 nm above its track: at the lanes' own height the last M6
+# track stood 26 nm under the edge and the enclosure ended 1 nm outside the die. The die grows north by
+# the fewest nanometres that leave both tracks at least 30 nm under the edge.
+proc track_gap {height offset pitch} {
+  set gap [expr {fmod($height - $offset, $pitch)}]
+  expr {$gap < 0 ? $gap + $pitch : $gap}
+}
+set north_margin 0.0
+while {[track_gap [expr {$height + $north_margin}] 0.016 0.064] < 0.030 - 1e-6 ||
+       [track_gap [expr {$height + $north_margin}] 0.012 0.048] < 0.030 - 1e-6} {
+  set north_margin [expr {$north_margin + 0.001}]
+  if {$north_margin > 0.064} {
+    error "no north margin under 64 nm leaves the last tracks 30 nm under the edge"
+  }
+}
+set height [expr {round(($height + $north_margin) * 1000) / 1000.0}]
 set spine [expr {max(93 * 0.432, ($cell_area + $port_area + $sram_area) / 0.60 / $height)}]
 set spine [expr {ceil($spine / 0.432) * 0.432}]
 set width [expr {2 * $lane_width + $spine}]
@@ -111,8 +131,12 @@ source $::env(FLOW_DIR)/top_pins.tcl
 
 # taps and endcaps
 # The strips between the lanes and the register files are under 12 um wide, so short row pieces are kept.
+# Rows end 1.5 um from every macro, so that no cell stands within 1.5 um of a memory's pin edge. With
+# 1.0 um, the router left its last faults at the west column's pins (top route 9: 28 of them, cut spacing
+# and line ends on M4 and M5 within 0.4 um of the pins), where the wires into the pins cross the cells'
+# own pin access.
 tapcell -distance 25.0 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
-  -halo_width_x 1.0 -halo_width_y 1.0 -row_min_width 4.0
+  -halo_width_x 1.5 -halo_width_y 1.0 -row_min_width 4.0
 
 source $::env(FLOW_DIR)/top_pdn.tcl
 

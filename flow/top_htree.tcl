@@ -1,5 +1,8 @@
 source $::env(FLOW_DIR)/load.tcl
 
+# the router's own settings for the top (ROUTER_SETTINGS)
+source $::env(ROUTER_SETTINGS)
+
 set db [ord::get_db]
 set site [[lindex [$block getRows] 0] getSite]
 set site_width [$site getWidth]

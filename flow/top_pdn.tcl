@@ -28,3 +28,65 @@ define_pdn_grid -name srams -voltage_domains CORE -macro -cells {fakeregfile_128
 add_pdn_connect -grid srams -layers {M4 M5}
 
 pdngen
+
+# Every east-west wire of the spine crosses the register files on M6, and next to the files' pin edges
+# the same M6 tracks carry the wires that turn down to the pins. The stacks from the M5 straps to the
+# M8 pairs take M6 and M7 tracks there, and the router left shorts under them. The stacks within
+# 1.5 um of a file's or the table's pin edge come out: the straps there stay joined to the mesh through
+# the memories' M4 supply bars and their other straps, and through their own stacks beyond the memory.
+proc pin_edge_bands {margin} {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set bands {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni {fakeregfile_128x64 fakeram_256x64}} {
+      continue
+    }
+    set box [$inst getBBox]
+    # the pins stand on the master's west edge, which MY and R180 turn east
+    set edge [expr {[$inst getOrient] in {MY R180} ? [$box xMax] : [$box xMin]}]
+    set half [expr {round($margin * $dbu)}]
+    lappend bands [list [expr {$edge - $half}] [$box yMin] [expr {$edge + $half}] [$box yMax]]
+  }
+  return $bands
+}
+proc via_layers {box} {
+  set via [$box getTechVia]
+  if {$via eq "NULL"} {
+    set via [$box getBlockVia]
+  }
+  list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]
+}
+set bands [pin_edge_bands 1.5]
+if {[llength $bands] != 9} {
+  error "expected nine memories with pin edges, found [llength $bands]"
+}
+set removed 0
+foreach name {VDD VSS} {
+  foreach swire [[[ord::get_db_block] findNet $name] getSWires] {
+    foreach box [$swire getWires] {
+      # the stacks' vias, and their landing pieces on M6 and M7, where the grid has no straps
+      if {[$box isVia]} {
+        if {[lindex [via_layers $box] 0] ni {M5 M6 M7}} {
+          continue
+        }
+      } elseif {[[$box getTechLayer] getName] ni {M6 M7}} {
+        continue
+      }
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      foreach band $bands {
+        lassign $band x0 y0 x1 y1
+        if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+          odb::dbSBox_destroy $box
+          incr removed
+          break
+        }
+      }
+    }
+  }
+}
+puts "supply vias and landing pieces from M5 to M8 taken out beside the memories' pin edges: $removed"
+if {!$removed} {
+  error "no supply via stood beside the memories' pin edges: the grid has changed"
+}

@@ -1,5 +1,9 @@
 source $::env(FLOW_DIR)/lane_load.tcl
 source $::env(FLOW_DIR)/lane_report.tcl
+source $::env(FLOW_DIR)/top_hold.tcl
+
+# the router's own settings for the top (ROUTER_SETTINGS)
+source $::env(ROUTER_SETTINGS)
 
 # overflowing gcells in a congestion report, which lists one violation for each
 proc overflow_count {file} {
@@ -30,7 +34,7 @@ if {$::env(ROUTE_STEP) eq "global"} {
   global_route -start_incremental
   repair_design
   repair_timing -setup -setup_margin 5
-  repair_timing -hold -hold_margin 5
+  hold_repair 5
   detailed_placement
   check_placement -verbose
   global_route -end_incremental -congestion_report_file $congestion

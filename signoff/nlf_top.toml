@@ -1,6 +1,11 @@
 include = "signoff/nlf_top.limits.toml"
 design = "design.json"
 
+# The lane's views: those of its final layout for sign-off; the early checks of the synthesized top,
+# which run before the lane is routed, take the placed lane's (-D lane_views=views).
+[vars]
+lane_views = "final_views"
+
 [files]
 synth = "build/nlf_top/synth/synth.v"
 def = "build/nlf_top/final.def"
@@ -27,9 +32,9 @@ name = "fakeram_256x128"
 
 [[macro]]
 name = "nlf_lane"
-lef = "build/nlf_lane/views/nlf_lane.lef"
+lef = "build/nlf_lane/$lane_views/nlf_lane.lef"
 gds = "build/nlf_lane/final.gds"
-lib = { slow = "build/nlf_lane/views/nlf_lane_SS.lib", typical = "build/nlf_lane/views/nlf_lane_TT.lib", fast = "build/nlf_lane/views/nlf_lane_FF.lib" }
+lib = { slow = "build/nlf_lane/$lane_views/nlf_lane_SS.lib", typical = "build/nlf_lane/$lane_views/nlf_lane_TT.lib", fast = "build/nlf_lane/$lane_views/nlf_lane_FF.lib" }
 
 # Ports that the specification's budgets leave out. Scan pins face a tester's registers next to the
 # pins and get 200 ps outside on both sides. The resets are asynchronous and bounded by set_max_delay,
