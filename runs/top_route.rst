@@ -114,3 +114,56 @@ The shorts sit where they did in route 3, at the M5 straps nearest the files' pi
 pairs, so the floorplan changes above still stand. The ends at the north edge belong to pins placed on
 the die's edge, with no room for the wire's end beyond them. The router's extraction again keeps no
 parasitics, and the layout was extracted by OpenROAD from its DEF for :doc:`top_flat_timing`.
+
+Supply stacks, the north edge and the register-file pins
+--------------------------------------------------------
+
+Routes 7 to 11 started again from the floorplan with these changes, all kept:
+
+* The stacks from the M5 straps to the M8 pairs within 1.5 um of a memory's pin edge are taken out
+  after the grid is built (152 vias and landing pieces). The straps there stay joined through the
+  memories' M4 supply bars and their stacks beyond the memories.
+* The die grows north by 4 nm, to 234.094 um, so that the last M4 and M6 tracks stand at least 30 nm
+  under the north edge. The four faults outside the die came from V5 enclosures on the last M6 track,
+  26 nm under the edge.
+* The router's estimates foretell extraction from the platform's rules, and its buffering against
+  crosstalk is off (``tools/router_top.tcl``). The clock tree stage then read the lanes' taps at
+  104 ps at SS, close to what extraction gives, and balanced the top's registers to the lanes with
+  four pad buffers on the bar instead of two.
+* Hold is repaired to 5 ps at the clock tree stage too, and the kit's hold cells (HB1xp67 to
+  HB4xp67) are freed for hold repair alone. Most of the top's hold padding lies on scan inputs
+  (4,000 of 7,471 hold buffers in route 7), and the hold cells brought the hold buffers' share of the
+  cell area from 10.5% to 7.7% at global route.
+
+The register files' west column was moved in three ways, each judged at detailed route:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - West column
+     - Router faults
+     - Where
+   * - route 8
+     - 16 nm west, an M5 track through the middle of its pins
+     - 3,241
+     - M4 spacing at both columns' pins, wires in the files' free strip beside their supply bars
+   * - route 9
+     - at the centre line, as in route 6
+     - 28
+     - V4 cut spacing and line ends at the west column's pins, 2 shorts on M6
+   * - route 10
+     - 24 nm west, the mirror image of the east column's pins on the M5 tracks
+     - 790
+     - M4 spacing at the west column's pins
+   * - route 11
+     - at the centre line, rows ending 1.5 um from every macro
+     - 18
+     - 16 at the west column's pins (x = 141.8 to 143.95 um), 2 shorts on M6
+
+Route 11 is the best of these and is taken on. Its global route had 80 edges over the adjusted
+capacity, setup +34.5 ps at SS and hold +9.7 ps at FF, with 38,975 cells. Rerouting the 15 nets of
+its faults alone (wires removed, new guides, detailed routing among the other wires) left 14 faults,
+all of them open pins of the west files, so the ECO stage does not mend faults. The router's
+extraction refuses a layout with faults, so the final top is extracted from its DEF by OpenROAD, and
+sign-off's routing check fails on the 18 faults. They stay a listed miss.
