@@ -265,5 +265,11 @@ check-gds-bad: $(LANE)/final.def flow/gds.py
 	  $(addprefix --lef ,$(nlf_lane_LEFS)) $(addprefix --gds ,$(lane_gds_files)) --empty 'fakeram_.*' \
 	  -o $(LANE)/bad.gds > $(LANE)/logs/gds_bad.log 2>&1; then \
 	  echo "the GDS checks passed a stream without vias"; rm -f $(LANE)/bad.gds; exit 1; fi
-	@grep '^error' $(LANE)/logs/gds_bad.log
+	@grep '^error' $(LANE)/logs/gds_bad.log | head -3
 	@echo "the GDS checks fail without the technology LEF, as they must"
+	@if $(GDS_PYTHON) flow/gds.py --def $< --top nlf_lane --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  $(addprefix --lef ,$(TECH_LEF) $(CELL_LEFS)) $(addprefix --gds ,$(lane_gds_files)) --empty 'fakeram_.*' \
+	  -o $(LANE)/bad.gds > $(LANE)/logs/gds_bad_macros.log 2>&1; then \
+	  echo "the GDS checks passed a stream whose SRAMs no LEF gives"; rm -f $(LANE)/bad.gds; exit 1; fi
+	@grep '^error: no LEF' $(LANE)/logs/gds_bad_macros.log
+	@echo "the GDS checks fail without the SRAMs' LEFs, as they must"

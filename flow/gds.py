@@ -1,6 +1,7 @@
 """Stream a routed DEF to GDS with the cells' own layouts as instances."""
 
 import argparse
+import os
 import re
 import sys
 
@@ -18,6 +19,14 @@ def main():
     parser.add_argument("-o", "--out", required=True)
     args = parser.parse_args()
 
+    # The reader takes relative LEF paths from the DEF's folder, and makes an empty stand-in for a macro
+    # that no LEF gives, so every path is made absolute and must exist.
+    for path in args.lef + args.gds:
+        if not os.path.isfile(path):
+            sys.exit(f"{path} cannot be read")
+    args.lef = [os.path.abspath(path) for path in args.lef]
+    args.gds = [os.path.abspath(path) for path in args.gds]
+
     tech = db.Technology()
     tech.load(args.tech)
     options = tech.load_layout_options
@@ -29,6 +38,19 @@ def main():
     top = layout.cell(args.top)
     if top is None:
         sys.exit(f"{args.def_file} has no cell {args.top}")
+
+    # A macro that no LEF gives is placed from an empty stand-in, which lands in the wrong place under
+    # any orientation but R0.
+    errors = 0
+    macros = set()
+    for path in args.lef:
+        with open(path) as lef:
+            macros.update(re.findall(r"^\s*MACRO\s+(\S+)", lef.read(), re.M))
+    with open(args.def_file) as text:
+        components = text.read().split("\nCOMPONENTS", 1)[-1].split("\nEND COMPONENTS", 1)[0]
+    for name in sorted(set(re.findall(r"^\s*-\s+\S+\s+(\S+)", components, re.M)) - macros):
+        print(f"error: no LEF gives cell {name}")
+        errors += 1
 
     # The DEF reader draws each cell from its LEF. Those abstracts are cleared so that the cell
     # layouts read next take their place; vias made from the DEF stay.
@@ -44,7 +66,6 @@ def main():
     result_top = result.create_cell(args.top)
     result_top.copy_tree(top)
 
-    errors = 0
     allowed = re.compile(args.empty) if args.empty else None
     for cell in result.each_cell():
         if cell.is_empty() and not (allowed and allowed.fullmatch(cell.name)):
