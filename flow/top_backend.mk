@@ -50,20 +50,22 @@ $(TOP)/10_route.odb: $(TOP)/9_groute.odb flow/top_route.tcl $(top_stage_common)
 	grep -c '^violation type' $(TOP)/reports/10_route_drc.rpt || true
 
 # one round of timing repair on the extracted routed top, rerouting what it touched
-$(TOP)/11_eco.odb: $(TOP)/10_route.odb flow/top_eco.tcl $(top_stage_common)
-	$(call layout,nlf_top,top_eco,11_eco,DB_IN=$< $(top_corners) CLOCK_TREE_BUILT=1)
+$(TOP)/11_eco.odb: $(TOP)/10_route.odb $(TOP)/10_route.spef flow/top_eco.tcl $(top_stage_common)
+	$(call layout,nlf_top,top_eco,11_eco,DB_IN=$< SPEF_IN=$(TOP)/10_route.spef $(top_corners) CLOCK_TREE_BUILT=1)
 	grep -c '^violation type' $(TOP)/reports/11_eco_drc.rpt || true
 
 $(TOP)/final.def: $(TOP)/11_eco.odb flow/top_final.tcl $(top_stage_common)
 	$(call layout,nlf_top,top_final,final,DB_IN=$< $(top_corners) CLOCK_TREE_BUILT=1)
 
 $(TOP)/final.v $(TOP)/final.odb: $(TOP)/final.def
+$(TOP)/10_route.def: $(TOP)/10_route.odb
 
-# parasitics of the final top from its DEF, by OpenROAD, whose extraction takes a layout with faults
-$(TOP)/final.spef: $(TOP)/final.def flow/extract.tcl
-	@echo "nlf_top: final.spef"
+# parasitics of the routed and the final top from their DEF, by OpenROAD, whose extraction takes a
+# layout with faults
+$(TOP)/10_route.spef $(TOP)/final.spef: $(TOP)/%.spef: $(TOP)/%.def flow/extract.tcl
+	@echo "nlf_top: $*.spef"
 	@env TECH_LEF=$(TECH_LEF) CELL_LEFS="$(nlf_top_LEFS)" PLATFORM_DIR=$(PLATFORM_DIR) DEF_IN=$< SPEF_OUT=$@ \
-	  $(OPENROAD) flow/extract.tcl > $(TOP)/logs/final_extract.log 2>&1 || { tail -20 $(TOP)/logs/final_extract.log; exit 1; }
+	  $(OPENROAD) flow/extract.tcl > $(TOP)/logs/$*_extract.log 2>&1 || { tail -20 $(TOP)/logs/$*_extract.log; exit 1; }
 
 # timing, router faults, the H-tree's wires and the lane taps of the final top, on its parasitics
 $(TOP)/reports/final.txt: $(TOP)/final.spef flow/top_final_report.tcl $(top_stage_common)

@@ -20,10 +20,38 @@ proc fault_count {report} {
 # removed, new guides, detailed routing among the wires that stand) took top route 11 from 18 faults to
 # 14, of which all 14 were pins of the west register files left open.
 set report $::env(STAGE_DIR)/reports/10_route_drc.rpt
+
+# Drivers within 5% of their slew limit at SS on the routed wires take the LVT cell of the same
+# footprint, which needs no new wiring. The margin covers the difference between this extraction and
+# sign-off's: route 11's worst output buffer, 138 um from its east-edge pin, read 319.4 ps here and
+# 321.4 ps at sign-off, against the limit of 320 ps.
+proc swap_slow_drivers {} {
+  global block
+  with_output_to_variable text { report_check_types -max_slew -scenes ss -max_count 500 }
+  set swapped 0
+  foreach {line name pin limit slack} [regexp -all -inline -line {^(\S+)/(\S+)\s+([0-9.]+)\s+[0-9.]+\s+(-?[0-9.]+) \(} $text] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || $slack >= 0.05 * $limit || ![[$inst findITerm $pin] isOutputSignal]} {
+      continue
+    }
+    set master [[$inst getMaster] getName]
+    set twin [[ord::get_db] findMaster [regsub {_R$} $master _L]]
+    if {[string match *_R $master] && $twin ne "NULL"} {
+      $inst swapMaster $twin
+      puts [format "slew: %s from %s to %s, %.1f ps under the limit" [$inst getName] $master [$twin getName] $slack]
+      incr swapped
+    }
+  }
+  return $swapped
+}
+
 if {[fault_count $report]} {
   # The router's extraction refuses a layout with faults, so timing is not repaired here. The faults
-  # stand in the stage's report, and sign-off's routing check fails on them.
+  # stand in the stage's report, and sign-off's routing check fails on them. Slew is judged on
+  # OpenROAD's extraction of the routed DEF instead.
   puts "[fault_count $report] router faults are left by detailed routing, see $report; no timing repair"
+  read_spef $::env(SPEF_IN)
+  puts "drivers swapped for slew: [swap_slow_drivers]"
   file copy -force $report $::env(STAGE_DIR)/reports/11_eco_drc.rpt
   check_placement -verbose
   global_connect
@@ -42,6 +70,8 @@ write_stage_report 11_eco_in
 set setup [worst_slack -max -scene ss]
 set hold [tcl::mathfunc::min [worst_slack -min -scene ss] [worst_slack -min -scene ff]]
 puts [format "routed: setup %.1f ps at SS, hold %.1f ps" $setup $hold]
+
+puts "drivers swapped for slew: [swap_slow_drivers]"
 
 # one round of repair on the extracted wires, rerouting only what it touched
 if {$setup < 0 || $hold < 0} {
