@@ -44,7 +44,7 @@ signoff:
 	  $(MAKE) --no-print-directory $$step || { echo "FAIL $$step"; exit 1; }; \
 	done; \
 	for step in $(signoff_checks); do \
-	  $(MAKE) --no-print-directory $$step CHECK_STAGE=final || { echo "FAIL $$step"; status=1; }; \
+	  $(MAKE) --no-print-directory -k $$step CHECK_STAGE=final || { echo "FAIL $$step"; status=1; }; \
 	done; \
 	for level in $(LEVELS); do \
 	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_JOBS) || { echo "FAIL signoff of $$level"; status=1; }; \

@@ -137,6 +137,12 @@ pictures: $(LANE)/6_place.odb $(TOP)/6_place.odb
 	$(call picture,nlf_lane,6_place,0.08)
 	$(call picture,nlf_top,6_place,0.15)
 
+# the routed layouts, whose top picture is doc/layout_top.png
+.PHONY: pictures-final
+pictures-final: $(LANE)/final.def $(TOP)/final.def
+	$(call picture,nlf_lane,final,0.08)
+	$(call picture,nlf_top,final,0.3)
+
 # floorplan and scan targets of the placed levels
 
 define check_floorplan

@@ -29,13 +29,13 @@ set order [chain_order $flops $firsts $start_y [expr {5 * $dbu}]]
 stitch $block "scan_in\[4\]" $order "scan_out\[4\]"
 report_chain "4 (clk)" $order
 
-# chain 5 runs through the top's ring flops, then each lane's ring chain in turn
+# Chain 5 runs through each lane's ring chain in turn, then the top's ring flops. The lanes come first
+# so that each lane's scan input is driven as in the RTL (scan_in[5], then the lane before), which
+# sign-off compares, and only the scan output behind the top's flops changes.
 set flops [domain_flops $block ring_clk]
 set firsts [first_stages $flops ring_clk {rst_n ring_rst_n}]
-set order [chain_order $flops $firsts $start_y [expr {5 * $dbu}]]
-foreach lane $lane_insts {
-  lappend order [list $lane "scan_in\[1\]" "scan_out\[1\]"]
-}
+set order [lmap lane $lane_insts { list $lane "scan_in\[1\]" "scan_out\[1\]" }]
+lappend order {*}[chain_order $flops $firsts $start_y [expr {5 * $dbu}]]
 stitch $block "scan_in\[5\]" $order "scan_out\[5\]"
 report_chain "5 (ring_clk)" $order
 
