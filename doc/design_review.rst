@@ -119,7 +119,8 @@ bench runs are those of the top-level testbench (Testbench, runs), named by thei
        load was missing.
      - Serious
      - The top's drop analysis loads each lane's supply pins with that lane's own power (cells and 10 mW of SRAMs).
-     - The top's sign-off run (ir), once the lanes are routed
+     - The top's sign-off run (ir), which counts each lane with the 26.2 mW of its own run: 1.80% on VDD in
+       top sign-off 2, over the top's 1.0% share and listed as a miss
    * - S4
      - A short window in lane 0 and a list of 20,000 children in lane 1: a packer that waits to fill its beat holds
        window 0's end, the in-order consumer stalls lane 1, and the tiles fill.

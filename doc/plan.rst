@@ -242,6 +242,37 @@ Sizes
      - two lanes and the spine across, two lanes and the channel down
      - about 296 x 226 um
 
+Outline at RTL freeze
+~~~~~~~~~~~~~~~~~~~~~
+
+The RTL is frozen with the outlines below, which the layouts of both levels use. The lane's core is
+sized so that cells, taps and SRAMs fill 52% of it (53.0% placed in lane run 5). The spine is as wide
+as the top's own cells with scan, a buffer for each port and the nine memories need at 60% of its
+area, and the die grows 4 nm north so that the last M4 and M6 tracks stand at least 30 nm under the
+north edge for the ring and scan pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Outline
+     - Area
+   * - Lane (``nlf_lane``)
+     - 124.416 x 112.050 um
+     - 13,940.8 um2
+   * - Spine
+     - 55.728 um wide, full height
+     -
+   * - Channel
+     - 9.99 um (37 rows) between the north and south lanes
+     -
+   * - Die (``nlf_top``)
+     - 304.560 x 234.094 um
+     - 71,295.7 um2
+
+A change to the RTL after the freeze needs a reason from a report, a review finding or a failing test,
+and is recorded with it.
+
 Power
 -----
 

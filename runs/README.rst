@@ -87,3 +87,12 @@ compares with later runs.
 A run is repeated with ``make BUILD=FOLDER THREADS=8 lane-gds lane-final-views``, and signed off with
 ``make BUILD=FOLDER THREADS=8 lane-signoff``. Every stage writes its figures to
 ``FOLDER/nlf_lane/reports/STAGE.txt``, with the worst setup and hold paths beside them.
+
+Top runs
+--------
+
+The top's runs are listed in ``top_runs.csv``: its clock tree stages in :doc:`top_clock_tree`, its
+routes in :doc:`top_route`, flat timing of both levels in :doc:`top_flat_timing`, its whole sign-off
+runs in :doc:`top_signoff`, and ``make signoff`` from a clean checkout in :doc:`release`. A top run is
+repeated with ``make BUILD=FOLDER THREADS=8 top-final top-gds top-views handoff`` once the lane's final
+views stand in ``FOLDER``.

@@ -104,3 +104,81 @@ nothing (spare carries of full adders and the top eight bits of each 256x128 SRA
 in the parasitics. Such drivers are left out of the check, and every other one must be annotated. A
 driver that is a port is always counted as missing; this last change was made after the runs in the
 table above and was seen only on the bad input.
+
+Route 11
+--------
+
+Route 11 (18 router faults, extracted by OpenROAD from its final DEF) with the lane's final layout of
+lane run 5, commit 2c3be4e:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session
+     - Setup WNS, ps
+     - Hold WNS, ps
+     - ``clk`` insertion, ps
+     - ``clk`` skew, ps
+   * - func SS
+     - +22.4
+     - +26.7
+     - 420.9
+     - 80.9
+   * - func FF
+     - +312.1
+     - +8.1
+     - 257.3
+     - 48.1
+   * - shift SS
+     - +95.8
+     - +38.3
+     -
+     -
+   * - shift FF
+     - +555.9
+     - +8.1
+     -
+     -
+
+Every session passes. At SS the lanes' flops now arrive at 362.7 to 382.1 ps and the top's at 339.9 to
+371.3 ps, since the clock tree stage balanced the two on estimates that foretell extraction. The latest
+clock pin is a lane SRAM's at 420.9 ps. In shift the 22,187 register clock pins behind clock gates are
+still untimed here, as above.
+
+.. code-block:: text
+
+   func FF: setup WNS 312.1 ps, TNS 0.0 ps, hold WNS 8.1 ps, TNS 0.0 ps
+   clk top flop: 8435 pins, arrival 209.2 to 233.4 ps, mean 218.5 ps
+   clk lane flop: 19352 pins, arrival 220.0 to 236.9 ps, mean 227.0 ps
+   clk insertion 257.3 ps at u_lane2/u_queue.u_even.u_ram/clk, limit 595.0 ps
+
+Route 12, with the lanes' ring chains first in chain 5 (commit ca82ff5), times as route 11 does:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session
+     - Setup WNS, ps
+     - Hold WNS, ps
+     - ``clk`` insertion, ps
+     - ``clk`` skew, ps
+   * - func SS
+     - +22.4
+     - +22.7
+     - 420.5
+     - 76.4
+   * - func FF
+     - +305.4
+     - +8.7
+     - 256.9
+     - 49.8
+   * - shift SS
+     - +107.6
+     - +36.7
+     -
+     -
+   * - shift FF
+     - +542.3
+     - +9.7
+     -
+     -

@@ -167,3 +167,29 @@ its faults alone (wires removed, new guides, detailed routing among the other wi
 all of them open pins of the west files, so the ECO stage does not mend faults. The router's
 extraction refuses a layout with faults, so the final top is extracted from its DEF by OpenROAD, and
 sign-off's routing check fails on the 18 faults. They stay a listed miss.
+
+Scan order of chain 5
+---------------------
+
+Sign-off's rtl and equiv checks of route 11 found one lane input wired apart from the RTL: chain 5 ran
+through the top's ring flops first, so ``u_lane0/scan_in[1]`` was driven by the last of them and not by
+``scan_in[5]``. Route 12 stitches the lanes' ring chains first and the top's ring flops after them, and
+otherwise repeats route 11 from the stitched placement. Its global route had 74 edges over the adjusted
+capacity, setup +33.3 ps at SS and hold +7.8 ps at FF, and detailed routing left 9 faults:
+
+.. code-block:: text
+
+   Cut Spacing V4 143.9040 106.0080 net:net8763
+   Cut Spacing V4 143.9040 136.9680 net:net11663
+   Short M6 143.7970 126.1440 net:_08867_ net:_13656_
+   Short M6 143.7970 127.6800 net:_08878_ net:_11012_
+   Short M6 143.7970 134.4640 net:_00294_ net:net11485
+   Short M6 143.7970 134.7840 net:_18321_ net:net11683
+   Short M6 143.7970 135.1040 net:_08946_ net:net11679
+   Short M6 143.8930 126.7200 net:_08870_ net:net2024
+   Short M6 156.2770 85.5680 net:net2717 net:net10885
+
+Eight of the nine lie at the west register files' pin edge (x = 143.8 to 143.9 um). The ECO stage
+swapped seven output buffers within 5% of their slew limit to LVT. The final report (OpenROAD's
+extraction) reads setup +44.7 ps at SS and hold +7.3 ps at FF, with 39,249 cells and hold buffers at
+6.6% of the cell area.

@@ -14,3 +14,4 @@ top route 8,detailed route,34.2,0.0,9.7,147,3241,39720,5800.1,top_route
 top route 9,detailed route,16.5,0.0,9.4,89,28,39695,5823.8,top_route
 top route 10,detailed route,21.1,0.0,7.8,108,790,37717,5665.7,top_route
 top route 11,detailed route,34.5,0.0,9.7,80,18,38975,5765.2,top_route
+top route 12,detailed route,33.3,0.0,7.8,74,9,39249,5793.4,top_route
