@@ -1,5 +1,6 @@
 BUILD ?= build
 THREADS ?= 8
+FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 LANE_DESIGN ?= designs/nlf_lane.json
 TOP_DESIGN ?= design.json
