@@ -161,3 +161,14 @@ handoff: $(TOP)/final.gds $(TOP)/views/nlf_top.lef $(TOP)/final.v $(TOP)/final.s
 	cp constraints/nlf_top.sdc $(HANDOFF)/nlf_top.sdc
 	cd $(HANDOFF) && sha256sum * > SHA256SUMS
 	@echo "hand-off views in $(HANDOFF):"; ls $(HANDOFF)
+
+# The clock figures of the flat run must fail against limits that the layout can't meet: insertion at
+# most 300 ps and skew at most 20 ps.
+.PHONY: clock-figures-bad
+clock-figures-bad: $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) $(FLAT_LANE_NETLIST) $(FLAT_LANE_SPEF)
+	@mkdir -p $(FLAT_DIR)
+	@if env $(call flat_env,SS,func) INSERTION_LIMIT=300 SKEW_LIMIT=20 LIBS="$(call flat_libs,SS)" LANE_SPEF=$(FLAT_LANE_SPEF) \
+	  REPORTS=$(FLAT_DIR)/clock_bad $(STA) scripts/flat_timing.tcl > $(FLAT_DIR)/clock_bad.log 2>&1; then \
+	  tail -20 $(FLAT_DIR)/clock_bad.log; echo "the clock figures passed limits of 300 ps and 20 ps"; exit 1; fi
+	@grep -E '^FAIL' $(FLAT_DIR)/clock_bad.log
+	@echo "the clock figures fail against an insertion limit of 300 ps and a skew limit of 20 ps, as they must"
