@@ -34,5 +34,6 @@ timing to the tenth of a picosecond.
    * - sign-off of ``nlf_top``
      - fails on rtl, equiv, ir, routing and lvs (:doc:`top_signoff`)
 
-The top's drc, mutants, levels, goals, faults and record were still running when this record was
-written.
+The run ended at 08:37, 2 hours 44 minutes after it started, with exit status 2: SIGNOFF PASS for the
+lane and SIGNOFF FAIL for the top (21 passed; failed equiv, rtl, routing, ir, drc, lvs, goals and
+record), as :doc:`top_signoff` details. It shared the machine with other runs throughout.

@@ -40,8 +40,33 @@ because the lane's LEF path was taken from the DEF's folder.
      - pass
      - pass
 
-The checks drc, mutants, levels, goals, faults and record of both runs were still running when this
-record was written, and are not reported here.
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Release 1
+     - Sign-off 3
+   * - drc (149 of the die's 744 windows)
+     - fail: M6.W.2 572, V7.M7.EN.1 113, V4.S 6, M4.S.2 4, V5.S 3, V0.M1.AUX.3 1
+     - fail: M6.W.2 563, V7.M7.EN.1 113, V4.S 2, V0.M1.AUX.3 3
+   * - mutants, levels
+     - pass
+     - pass
+   * - goals
+     - fail: ``bench_indices_per_kcycle`` 31,949 (at least 32,000)
+     - fail: the same
+   * - record
+     - error: no row for the top in ``runs/signoff.csv``
+     - error: the same
+   * - verdict
+     - SIGNOFF FAIL, 21 passed
+     - SIGNOFF FAIL, 23 passed
+
+The M6.W.2 and V7.M7.EN.1 markers lie on the supply stacks from the M5 straps to the M8 pairs: each
+stack's landing piece on M6 is as tall as the 1.6 um M8 strap, over the deck's 640 nm, and its V7 cuts
+lack M7 enclosure on two opposite sides. The stacks need via arrays of fewer rows. The V4 and V5
+spacing and M4 markers are the router's faults at the west register files' pins, and the V0.M1.AUX.3
+markers are cell pins reached as OR2x2's were in the lane.
 
 The drop is largest inside the east lanes, at their M5 supply pins (12.6 mV at u_lane1, 206.74 um,
 178.32 um on VDD). The mesh reaches those pins only through the M5 to M8 stacks where the M8 pairs,
