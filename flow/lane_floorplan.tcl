@@ -28,24 +28,34 @@ foreach inst [$block getInsts] {
 }
 
 # outline
-# The height is set by the SRAM columns (84 um and 12 um of pin escape above and below), raised to
-# 415 rows so that the top's spine holds a register-file group and the descriptor table in one lane height.
-set rows 415
-set height [expr {$rows * $row_height}]
+# The core holds the final layout's cells, taps and SRAMs at 52%. The final cell area is the synthesized
+# area with scan grown by what the clock tree, repair and hold buffers added in the last lane run
+# (lane run 5: 3,339.0 um2 final from 2,991.4 um2 synthesized, so 1.116 times). The lane is about 1.11
+# times as wide as it is tall, which keeps the die near 1.3:1 with the spine and the channel; its height
+# is a whole number of rows and leaves 12 um of pin escape above and below the 84 um SRAM columns.
+set growth [expr {3339.0 / 2991.4}]
+set utilization 0.52
+set aspect 1.11
+set tap_distance 25.0
 set tap_master [$db findMaster TAPCELL_ASAP7_75t_R]
 set tap_area [expr {[$tap_master getWidth] * [$tap_master getHeight] / double($dbu * $dbu)}]
-set utilization 0.52
-set tap_distance 25.0
+set final_area [expr {$cell_area * $growth + $sram_area}]
 
 # taps are counted as an endcap pair a row and one tap every two tap distances in alternate rows
-set width [expr {($cell_area + $sram_area) / $utilization / $height}]
+set rows [expr {round(sqrt($final_area / $utilization / $aspect) / $row_height)}]
+set height [expr {$rows * $row_height}]
+if {$height < 84.0 + 2 * 12.0} {
+  error "a lane height of $height um leaves no pin escape around the SRAM columns"
+}
+set width [expr {$final_area / $utilization / $height}]
 set taps [expr {$rows * (2 + $width / (4 * $tap_distance))}]
-set width [expr {($cell_area + $sram_area + $taps * $tap_area) / $utilization / $height}]
+set width [expr {($final_area + $taps * $tap_area) / $utilization / $height}]
 
 # width on a common multiple of the site and the M5 pitch
 set step 0.432
 set width [expr {ceil($width / $step) * $step}]
-puts "lane outline: [format %.3f $width] x [format %.3f $height] um, cells [format %.1f $cell_area] um2 with scan,\
+puts "lane outline: [format %.3f $width] x [format %.3f $height] um ([format %.1f [expr {$width * $height}]] um2),\
+  cells [format %.1f $cell_area] um2 with scan, expected final [format %.1f [expr {$cell_area * $growth}]] um2,\
   SRAMs [format %.1f $sram_area] um2, estimated taps [format %.1f [expr {$taps * $tap_area}]] um2"
 
 initialize_floorplan -die_area [list 0 0 $width $height] -core_area [list 0 0 $width $height] -site asap7sc7p5t

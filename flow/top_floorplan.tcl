@@ -54,7 +54,20 @@ while {[track_gap [expr {$height + $north_margin}] 0.016 0.064] < 0.030 - 1e-6 |
   }
 }
 set height [expr {round(($height + $north_margin) * 1000) / 1000.0}]
-set spine [expr {max(93 * 0.432, ($cell_area + $port_area + $sram_area) / 0.60 / $height)}]
+
+# The spine's width is set by its end rows: five register files at the south end, and three with the
+# descriptor table at the north end. Each pin edge faces an escape channel of at least 4 um, and each
+# row stands 2.5 um clear of the lanes' edges, where the lanes' reset, ring and scan pins sit. The spine
+# is never narrower than the top's cells, port buffers and SRAMs at 60%.
+set regfile_width 8.36
+set regfile_height 33.6
+set table_width 16.72
+set table_height 42.0
+set escape 4.0
+set lane_gap 2.5
+set south_row [expr {2 * $lane_gap + 5 * $regfile_width + 3 * $escape}]
+set north_row [expr {2 * $lane_gap + 3 * $regfile_width + $table_width + 2 * $escape}]
+set spine [expr {max($south_row, $north_row, ($cell_area + $port_area + $sram_area) / 0.60 / $height)}]
 set spine [expr {ceil($spine / 0.432) * 0.432}]
 set width [expr {2 * $lane_width + $spine}]
 set spine_west $lane_width
@@ -81,35 +94,57 @@ place_macro -macro_name $north_east -location [list $spine_east $channel_north] 
 place_macro -macro_name $south_west -location [list 0 0] -orientation MX
 place_macro -macro_name $south_east -location [list $spine_east 0] -orientation R180
 
-# Register files stand back to back on the spine's centre line, two columns of two on each side of the
-# channel, with their pin edges turned outward (west column R0 or MX, east column MY or R180).
+# The register files and the descriptor table stand in rows at the spine's ends, out of the band in
+# which the lanes' buses cross the spine. Files stand back to back in pairs, and each pin edge faces an
+# escape channel of its own or one shared with the facing file (pins on the master's west edge, so R0
+# faces west and MY east). South, from west to east: one file facing east, then two pairs. North: one
+# file facing east, a pair, and the table facing west. The width left over widens the channels.
 set regfiles [lsort -dictionary [lmap cell [get_cells -filter "ref_name == fakeregfile_128x64" *] { get_full_name $cell }]]
 if {[llength $regfiles] != 8} {
   error "expected eight fakeregfile_128x64, found [llength $regfiles]"
 }
-set regfile_width 8.36
-set regfile_height 33.6
-set west_x [expr {$centre - $regfile_width}]
-set north_y $channel_north
-set south_y [expr {floor(($channel_south - 2 * $regfile_height) / $row_height) * $row_height}]
-foreach ram $regfiles position {
-  {west 0 north} {west 1 north} {east 0 north} {east 1 north}
-  {west 0 south} {west 1 south} {east 0 south} {east 1 south}
-} {
-  lassign $position side level group
-  set x [expr {$side eq "west" ? $west_x : $centre}]
-  set y [expr {($group eq "north" ? $north_y : $south_y) + $level * $regfile_height}]
-  set orientation [expr {$side eq "west" ? "R0" : "MY"}]
-  place_macro -macro_name $ram -location [list $x $y] -orientation $orientation
-}
-
-# descriptor table at the north end of the spine, beside the ring and scan pins
 set tables [get_cells -filter "ref_name == fakeram_256x64" *]
 if {[llength $tables] != 1} {
   error "expected one fakeram_256x64, found [llength $tables]"
 }
-set table_y [expr {floor(($height - 42.0) / $row_height) * $row_height}]
-place_macro -macro_name [get_full_name [lindex $tables 0]] -location [list [expr {$centre - 8.36}] $table_y] -orientation R0
+set table [get_full_name [lindex $tables 0]]
+
+set south_escape [expr {($spine - 2 * $lane_gap - 5 * $regfile_width) / 3}]
+set north_escape [expr {($spine - 2 * $lane_gap - 3 * $regfile_width - $table_width) / 2}]
+proc on_row {y} {
+  upvar #0 row_height row_height
+  expr {floor($y / $row_height + 1e-6) * $row_height}
+}
+set south_y 0.0
+set north_file_y [on_row [expr {$height - $regfile_height}]]
+set north_table_y [on_row [expr {$height - $table_height}]]
+
+set places {}
+set x [expr {$spine_west + $lane_gap}]
+foreach orientation {MY R0 MY R0 MY} {
+  lappend places [list $x $south_y $orientation]
+  set x [expr {$x + $regfile_width + ($orientation eq "MY" ? $south_escape : 0.0)}]
+}
+set x [expr {$spine_west + $lane_gap}]
+foreach orientation {MY R0 MY} {
+  lappend places [list $x $north_file_y $orientation]
+  set x [expr {$x + $regfile_width + ($orientation eq "MY" ? $north_escape : 0.0)}]
+}
+set table_x $x
+foreach ram $regfiles place $places {
+  lassign $place x y orientation
+  place_macro -macro_name $ram -location [list $x $y] -orientation $orientation
+}
+place_macro -macro_name $table -location [list $table_x $north_table_y] -orientation R0
+
+# the band between the end rows must hold the lanes' pin spans
+set band_south [expr {$regfile_height}]
+set band_north [expr {min($north_file_y, $north_table_y)}]
+puts "end rows: south escapes [format %.3f $south_escape] um, north escapes [format %.3f $north_escape] um,\
+  crossing band [format %.3f $band_south] to [format %.3f $band_north] um"
+if {$band_south > $channel_south - 71.0 || $band_north < $channel_north + 71.0} {
+  error "the end rows reach into the band of the lanes' signal pins"
+}
 
 # The channel between the lanes holds only the clock tree, so its rows are cut back to the spine here
 # and the clock tree step adds its own rows there for the tree's buffers.
@@ -127,8 +162,6 @@ foreach row [$block getRows] {
     $orientation HORIZONTAL [expr {round($spine / $site_width)}] [$site getWidth]
 }
 
-source $::env(FLOW_DIR)/top_pins.tcl
-
 # taps and endcaps
 # The strips between the lanes and the register files are under 12 um wide, so short row pieces are kept.
 # Rows end 1.5 um from every macro, so that no cell stands within 1.5 um of a memory's pin edge. With
@@ -139,6 +172,9 @@ tapcell -distance 25.0 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCEL
   -halo_width_x 1.5 -halo_width_y 1.0 -row_min_width 4.0
 
 source $::env(FLOW_DIR)/top_pdn.tcl
+
+# pins last, so that they keep off the tracks that the supply stacks take
+source $::env(FLOW_DIR)/top_pins.tcl
 
 check_macros
 check_supplies floorplan

@@ -66,8 +66,35 @@ set trunk [clock_net clk_trunk]
 set bar_west [clock_net clk_bar_west]
 set bar_east [clock_net clk_bar_east]
 set local [clock_net clk_local]
+# The root stands on the lowest row above the clock pin that is clear of the spine's south memories.
+proc clear_row_above {x width} {
+  global block
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend macros [$inst getBBox]
+    }
+  }
+  foreach row [lsort -command {apply {{a b} { expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]} }}} [$block getRows]] {
+    set box [$row getBBox]
+    if {[$box xMin] > $x || [$box xMax] < $x + $width} {
+      continue
+    }
+    set clear 1
+    foreach macro $macros {
+      if {$x < [$macro xMax] && [$macro xMin] < $x + $width && [$box yMin] < [$macro yMax] && [$macro yMin] < [$box yMax]} {
+        set clear 0
+      }
+    }
+    if {$clear} {
+      return [$box yMin]
+    }
+  }
+  error "no row above the clock pin is clear of the memories"
+}
+set root_x [expr {$clock_x - $buffer_width / 2}]
 set buffers [list \
-  [clock_buffer clk_root [expr {$clock_x - $buffer_width / 2}] $row_height $root_net $trunk] \
+  [clock_buffer clk_root $root_x [clear_row_above $root_x $buffer_width] $root_net $trunk] \
   [clock_buffer clk_bar_west_buffer [expr {$centre - $buffer_width - $site_width}] $channel_row $trunk $bar_west 1] \
   [clock_buffer clk_bar_east_buffer [expr {$centre + $site_width}] $channel_row $trunk $bar_east] \
   [clock_buffer clk_local_buffer [expr {$centre - $buffer_width / 2}] [expr {$channel_row + $row_height}] $trunk $local]]

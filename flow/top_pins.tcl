@@ -1,15 +1,51 @@
-# evenly over a stretch of an edge, on the tracks of the layer
+# Rows of a horizontal layer that the supply stacks take: the stacks' landing pieces on that layer run in
+# bands under the M8 straps across the whole die, so a pin wire on such a track meets a stack.
+proc supply_bands {layer} {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set bands {}
+  foreach name {VDD VSS} {
+    foreach swire [[$block findNet $name] getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia] && [[$box getTechLayer] getName] eq $layer} {
+          lappend bands [list [expr {[$box yMin] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+        }
+      }
+    }
+  }
+  return $bands
+}
+
+# evenly over a stretch of an edge, on the tracks of the layer that no supply stack takes
 proc spread {ports layer edge from to} {
   upvar #0 width width height height
   set track [dict get {M5 0.048 M6 0.064 M7 0.064} $layer]
   set offset [dict get {M5 0.012 M6 0.016 M7 0.016} $layer]
+  set free {}
+  set bands [expr {$edge in {west east} ? [supply_bands $layer] : {}}]
+  # a single pin goes on the first track at or after its place
+  set last [expr {max($to, $offset + ceil(($from - $offset) / $track) * $track)}]
+  for {set index [expr {int(ceil(($from - $offset) / $track))}]} {$offset + $index * $track <= $last + 1e-6} {incr index} {
+    set along [expr {$offset + $index * $track}]
+    set clear 1
+    foreach band $bands {
+      if {$along > [lindex $band 0] - 0.1 && $along < [lindex $band 1] + 0.1} {
+        set clear 0
+        break
+      }
+    }
+    if {$clear} {
+      lappend free $along
+    }
+  }
   set count [llength $ports]
-  set first [expr {ceil(($from - $offset) / $track)}]
-  set last [expr {floor(($to - $offset) / $track)}]
-  set step [expr {$count > 1 ? ($last - $first) / double($count - 1) : 0}]
+  if {$count > [llength $free]} {
+    error "$count pins do not fit on the [llength $free] free $layer tracks of the $edge edge from $from to $to um"
+  }
+  set step [expr {$count > 1 ? ([llength $free] - 1) / double($count - 1) : 0}]
   set index 0
   foreach port $ports {
-    set along [expr {$offset + $track * round($first + $index * $step)}]
+    set along [lindex $free [expr {round($index * $step)}]]
     switch $edge {
       west { set location [list 0 $along] }
       east { set location [list $width $along] }
@@ -58,6 +94,7 @@ spread [bus clk] M7 south $centre $centre
 spread [bus rst_n] M5 south [expr {$centre + 2.0}] [expr {$centre + 2.0}]
 
 set placed [llength [concat $west [stream 0] [stream 1] [stream 2] [stream 3] $north [bus clk] [bus rst_n]]]
-if {$placed != [llength [get_ports *]]} {
-  error "pin plan places $placed of [llength [get_ports *]] ports"
+set signals [llength [lsearch -all -inline -not -regexp [lmap port [get_ports *] { get_full_name $port }] {^(VDD|VSS)$}]]
+if {$placed != $signals} {
+  error "pin plan places $placed of $signals signal ports"
 }

@@ -49,8 +49,8 @@ if {$::env(ROUTE_STEP) eq "global"} {
   puts $out [format "overflow %d gcell edges, setup WNS at SS %.1f ps, hold WNS at FF %.1f ps" $overflow $setup $hold]
   close $out
 
-  # detailed routing starts only from routes within the overflow allowed and from timing within reach
-  if {$overflow > $::env(ROUTE_OVERFLOW_LIMIT) || $setup < $::env(ROUTE_SETUP_LIMIT) || $hold < $::env(ROUTE_HOLD_LIMIT)} {
+  # detailed routing starts only from a global route without overflow and from timing within reach
+  if {$overflow > 0 || $setup < $::env(ROUTE_SETUP_LIMIT) || $hold < $::env(ROUTE_HOLD_LIMIT)} {
     save_stage 9_groute_missed
     error [format "global route is not ready for detailed routing: overflow %d, setup %.1f ps, hold %.1f ps" \
       $overflow $setup $hold]
