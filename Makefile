@@ -14,6 +14,7 @@ include tools/checks.mk
 include flow/checks.mk
 include tools/sim.mk
 -include flow/top_backend.mk
+include flow/handoff.mk
 
 # the test command that CI runs
 test ci: model-test signoff-bench ci-flow

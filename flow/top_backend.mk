@@ -30,19 +30,14 @@ $(TOP)/8_cts.odb: $(TOP)/7_htree.odb flow/top_cts.tcl scripts/clock_figures.tcl 
 	$(call layout,nlf_top,top_cts,8_cts,DB_IN=$< $(top_corners) LANE_INSERTION=$(LANE_INSERTION))
 	cat $(TOP)/reports/8_cts.txt
 
-# Global route, then detailed route only from routes within these limits: timing (ps), and gcell edges
-# over the capacity that the layer adjustments leave.
+# Global route, then detailed route only from a global route without overflow and with timing within
+# these limits (ps).
 TOP_ROUTE_SETUP_LIMIT ?= -20
 TOP_ROUTE_HOLD_LIMIT ?= -5
-# Edges over the adjusted capacity are counted against a limit of 300: routes 2, 5 and 6 left 137 to 234
-# of them, each over by one track where the router still had free tracks, and route 6 routed such a
-# global route with no open net. An overflow beyond the real tracks would show as many more edges.
-TOP_ROUTE_OVERFLOW_LIMIT ?= 300
 
 $(TOP)/9_groute.odb: $(TOP)/8_cts.odb flow/top_route.tcl $(top_stage_common)
 	$(call layout,nlf_top,top_route,9_groute,DB_IN=$< $(top_corners) CLOCK_TREE_BUILT=1 ROUTE_STEP=global \
-	  ROUTE_SETUP_LIMIT=$(TOP_ROUTE_SETUP_LIMIT) ROUTE_HOLD_LIMIT=$(TOP_ROUTE_HOLD_LIMIT) \
-	  ROUTE_OVERFLOW_LIMIT=$(TOP_ROUTE_OVERFLOW_LIMIT))
+	  ROUTE_SETUP_LIMIT=$(TOP_ROUTE_SETUP_LIMIT) ROUTE_HOLD_LIMIT=$(TOP_ROUTE_HOLD_LIMIT))
 	cat $(TOP)/reports/9_groute.txt
 
 $(TOP)/10_route.odb: $(TOP)/9_groute.odb flow/top_route.tcl $(top_stage_common)
@@ -124,7 +119,7 @@ flat-timing-bad: $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) $(FLAT_LANE_NETLIST)
 # files have no layout and stay empty.
 top_gds_files = $(lane_gds_files) $(LANE)/final.gds
 
-.PHONY: top-gds top-views handoff
+.PHONY: top-gds top-views
 top-gds: $(TOP)/final.gds
 top-views: $(TOP)/views/nlf_top.lef
 
@@ -145,22 +140,6 @@ $(TOP)/views/nlf_top.lef: $(TOP)/final.def $(TOP)/final.spef flow/top_views.tcl 
 	$(call layout,nlf_top,top_views,views_FF,$(top_final_views) CORNER=FF SLOW_LIBS="$(call top_lane_libs,FF)")
 
 $(TOP)/views/nlf_top_SS.lib $(TOP)/views/nlf_top_TT.lib $(TOP)/views/nlf_top_FF.lib: $(TOP)/views/nlf_top.lef
-
-# The hand-off to chip integration, gathered in one folder: the top's GDS (lanes merged), abstract,
-# timing views for each corner, netlists of both levels, parasitics of both levels and the constraints.
-HANDOFF = $(BUILD)/handoff
-handoff: $(TOP)/final.gds $(TOP)/views/nlf_top.lef $(TOP)/final.v $(TOP)/final.spef $(LANE)/final.v $(LANE)/final.spef
-	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)
-	cp $(TOP)/final.gds $(HANDOFF)/nlf_top.gds
-	cp $(TOP)/views/nlf_top.lef $(TOP)/views/nlf_top_SS.lib $(TOP)/views/nlf_top_TT.lib $(TOP)/views/nlf_top_FF.lib $(HANDOFF)/
-	cp $(TOP)/final.v $(HANDOFF)/nlf_top.v
-	cp $(LANE)/final.v $(HANDOFF)/nlf_lane.v
-	cp $(TOP)/final.spef $(HANDOFF)/nlf_top.spef
-	cp $(LANE)/final.spef $(HANDOFF)/nlf_lane.spef
-	cp constraints/nlf_top.sdc $(HANDOFF)/nlf_top.sdc
-	cd $(HANDOFF) && sha256sum * > SHA256SUMS
-	@echo "hand-off views in $(HANDOFF):"; ls $(HANDOFF)
 
 # The clock figures of the flat run must fail against limits that the layout can't meet: insertion at
 # most 300 ps and skew at most 20 ps.

@@ -4,7 +4,7 @@ Top: routing
 The top is routed on M1 to M7 after its clock trees (``make top-groute``, then ``make top-route``).
 Global routing is followed by setup and hold repair on the global routes, and detailed routing starts
 only from routes without overflow and with setup above -20 ps at SS and hold above -5 ps at FF. Every
-run below started from the same clock tree stage (``top cts 3`` in ``top_runs.csv``).
+run below started from the same clock tree stage (``top cts 3`` in ``runs.csv``).
 
 Congestion at the spine's centre line
 -------------------------------------

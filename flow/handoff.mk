@@ -1,0 +1,54 @@
+# hand-off to chip integration
+HANDOFF = $(BUILD)/handoff
+HANDOFF_MODES = func shift
+
+# the lane's final report is written with its final DEF
+$(LANE)/reports/final.txt: $(LANE)/final.def
+
+# level, its build folder and the folder of its timing views
+handoff_files = $(2)/final.odb $(2)/final.gds $(2)/final.v $(2)/final.spef $(2)/reports/final.txt \
+  $(3)/$(1).lef $(foreach corner,SS TT FF,$(3)/$(1)_$(corner).lib) constraints/$(1).sdc
+
+define handoff_level
+cp $(2)/final.odb $(HANDOFF)/$(1).odb
+cp $(2)/final.gds $(HANDOFF)/$(1).gds
+cp $(3)/$(1).lef $(foreach corner,SS TT FF,$(3)/$(1)_$(corner).lib) $(HANDOFF)/
+cp $(2)/final.v $(HANDOFF)/$(1).v
+cp $(2)/final.spef $(HANDOFF)/$(1).spef
+endef
+
+# Each mode's constraints with the mode written in, in place of the NLF_MODE switch. The rule fails
+# where the constraints no longer select their mode that way.
+define handoff_sdc
+@for mode in $(HANDOFF_MODES); do \
+  sed -e 's/^set mode func$$/set mode '$$mode'/' -e '/^if {\[info exists ::env(NLF_MODE)\]} {$$/,/^}$$/d' \
+    constraints/$(1).sdc > $(HANDOFF)/$(1).$$mode.sdc; \
+  if ! grep -q "^set mode $$mode$$" $(HANDOFF)/$(1).$$mode.sdc || grep -q NLF_MODE $(HANDOFF)/$(1).$$mode.sdc; then \
+    echo "hand-off: constraints/$(1).sdc does not select its mode as 'set mode func' and an NLF_MODE switch"; exit 1; \
+  fi; \
+done
+endef
+
+# port budgets and their clock reference
+handoff_budgets = LEVEL=$(1) REPORT=$(2)/reports/final.txt OUT=$(HANDOFF)/budgets \
+  SDC_FILES="$(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(1).$(mode).sdc)" tclsh scripts/budgets.tcl
+
+# files the folder must hold
+handoff_expected = $(foreach level,nlf_lane nlf_top,$(level).odb $(level).gds $(level).lef \
+  $(foreach corner,SS TT FF,$(level)_$(corner).lib) $(level).v $(level).spef $(foreach mode,$(HANDOFF_MODES),$(level).$(mode).sdc) \
+  budgets/$(level).ports.csv budgets/$(level).clocks.csv) budgets/nlf_top.taps.csv
+
+.PHONY: handoff
+handoff: $(call handoff_files,nlf_lane,$(LANE),$(LANE)/final_views) $(call handoff_files,nlf_top,$(TOP),$(TOP)/views) scripts/budgets.tcl
+	@for file in $^; do test -s $$file || { echo "hand-off: $$file is missing or empty"; exit 1; }; done
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/budgets
+	$(call handoff_level,nlf_lane,$(LANE),$(LANE)/final_views)
+	$(call handoff_level,nlf_top,$(TOP),$(TOP)/views)
+	$(call handoff_sdc,nlf_lane)
+	$(call handoff_sdc,nlf_top)
+	$(call handoff_budgets,nlf_lane,$(LANE))
+	$(call handoff_budgets,nlf_top,$(TOP))
+	@cd $(HANDOFF) && for file in $(handoff_expected); do test -s $$file || { echo "hand-off: $$file was not written"; exit 1; }; done
+	cd $(HANDOFF) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
+	@echo "hand-off in $(HANDOFF):"; cd $(HANDOFF) && find . -type f | sort

@@ -1,0 +1,23 @@
+Run,Level,Stage reached,Setup WNS at SS (ps),Setup TNS (ps),Hold WNS at FF (ps),Overflow (edges),DRC or router markers,Cell area (um2),Record
+lane 1,lane,GDS,-131.5 (+38.0 without ``ring_lane_id``),-1526,+10.5,0,1,3377.9,:doc:`lane_sram_clock`
+lane 2,lane,"GDS, whole sign-off","-117.9 (+46.4 without ``ring_lane_id``), sign-off -115.9","-1450, sign-off -1429","+10.6, sign-off +9.7 (+9.4 at SS)",0,1,3357.7,:doc:`lane_signoff`
+"lane 3, trial",lane,"final DEF, routing check",-132.1 (+48.2 without ``ring_lane_id``),-1622,+10.9,0,0,3382.6,:doc:`lane_signoff`
+lane 3,lane,"GDS, whole sign-off","+43.0, sign-off +56.5",0,+12.0,0,0,3342.5,:doc:`lane_closure`
+lane 4,lane,"GDS, whole sign-off",+38.7,0,+10.7,0,0,about 3340,:doc:`lane_closure`
+lane 5,lane,"GDS, whole sign-off: SIGNOFF PASS","+22.2, sign-off +28.4",0,"+11.0, sign-off +8.7",0,0,3339,:doc:`lane_closure`
+top cts 1,top,clock tree,-35.4,-3779.7,-145.2,,,6135.2,:doc:`top_clock_tree`
+top cts 2,top,clock tree,+9.6,0.0,+11.9,,,5998.4,:doc:`top_clock_tree`
+top cts 3,top,clock tree,+37.3,0.0,+12.0,,,5800.8,:doc:`top_clock_tree`
+top route 1,top,global route,-81.0,-6194.2,-88.4,3321,,6679.9,:doc:`top_route`
+top route 2,top,global route,+22.7,0.0,+0.3,137,,7035.6,:doc:`top_route`
+top route 3,top,detailed route,,,,137,64,7035.6,:doc:`top_route`
+top route 4,top,global route,-14.5,-26.9,-14.1,5973,,7045.9,:doc:`top_route`
+top cts 4,top,clock tree,+23.3,0.0,+12.0,,,5787.4,:doc:`top_clock_tree`
+top route 5,top,global route,+19.3,0.0,+10.1,228,,6481.9,:doc:`top_route`
+top route 6,top,detailed route,,,,228,19,6481.9,:doc:`top_route`
+top route 7,top,global route,+33.7,0.0,+9.5,151,,5989.0,:doc:`top_route`
+top route 8,top,detailed route,+34.2,0.0,+9.7,147,3241,5800.1,:doc:`top_route`
+top route 9,top,detailed route,+16.5,0.0,+9.4,89,28,5823.8,:doc:`top_route`
+top route 10,top,detailed route,+21.1,0.0,+7.8,108,790,5665.7,:doc:`top_route`
+top route 11,top,detailed route,+34.5,0.0,+9.7,80,18,5765.2,:doc:`top_route`
+top route 12,top,detailed route,+33.3,0.0,+7.8,74,9,5793.4,:doc:`top_route`
