@@ -38,7 +38,7 @@ signoff-bench:
 # and the target fails at the end if any of them failed.
 SIGNOFF_JOBS ?= 4
 signoff_steps = lane-gds lane-final-views top-final top-gds top-views handoff
-signoff_checks = checks checks-bad flat-timing flat-timing-bad clock-figures-bad
+signoff_checks = checks checks-bad flat-timing flat-timing-bad clock-figures-bad clock-pins-bad tap-spread-bad
 signoff:
 	@status=0; \
 	for step in $(signoff_steps); do \

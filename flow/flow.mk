@@ -148,14 +148,19 @@ pictures-final: $(LANE)/final.def $(TOP)/final.def
 
 define check_floorplan
 @env LEVEL=$(1) DEF=$(2) TECH_LEF=$(TECH_LEF) CELL_LEFS="$($(1)_LEFS)" LIMITS=signoff/$(1).limits.toml \
-  TOP_LAYER=$($(1)_TOP_LAYER) $(OPENROAD) scripts/check_floorplan.tcl
+  TOP_LAYER=$($(1)_TOP_LAYER) $(3) $(OPENROAD) scripts/check_floorplan.tcl
 endef
+
+# placed utilization of the lane (%) that leads to 52% in its final layout, and its tolerance (points)
+LANE_PLACED_UTILIZATION ?= 50.6
+LANE_PLACED_TOLERANCE ?= 0.6
+lane_placed = PLACED_UTILIZATION=$(LANE_PLACED_UTILIZATION) PLACED_TOLERANCE=$(LANE_PLACED_TOLERANCE)
 
 .PHONY: check-floorplan check-floorplan-lane check-floorplan-top check-floorplan-bad
 check-floorplan: check-floorplan-lane check-floorplan-top
 
 check-floorplan-lane: $(LANE)/6_place.def
-	$(call check_floorplan,nlf_lane,$<)
+	$(call check_floorplan,nlf_lane,$<,$(lane_placed))
 
 check-floorplan-top: $(TOP)/6_place.def
 	$(call check_floorplan,nlf_top,$<)
@@ -164,7 +169,7 @@ check-floorplan-top: $(TOP)/6_place.def
 check-floorplan-bad:
 	@mkdir -p $(BUILD)
 	@if env LEVEL=nlf_lane DEF=tests/cases/floorplan/lane_bad.def TECH_LEF=$(TECH_LEF) CELL_LEFS="$(nlf_lane_LEFS)" \
-	  LIMITS=signoff/nlf_lane.limits.toml TOP_LAYER=M6 $(OPENROAD) scripts/check_floorplan.tcl \
+	  LIMITS=signoff/nlf_lane.limits.toml TOP_LAYER=M6 $(lane_placed) $(OPENROAD) scripts/check_floorplan.tcl \
 	  > $(BUILD)/check_floorplan_bad.log 2>&1; then \
 	  cat $(BUILD)/check_floorplan_bad.log; echo "the floorplan check passed a bad floorplan"; exit 1; fi
 	@grep -E '^(FAIL|[0-9]+ passed)' $(BUILD)/check_floorplan_bad.log

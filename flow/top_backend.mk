@@ -30,6 +30,9 @@ $(TOP)/8_cts.odb: $(TOP)/7_htree.odb flow/top_cts.tcl scripts/clock_figures.tcl 
 	$(call layout,nlf_top,top_cts,8_cts,DB_IN=$< $(top_corners) LANE_INSERTION=$(LANE_INSERTION))
 	cat $(TOP)/reports/8_cts.txt
 
+# scan chain 4 is stitched again in the clock-tree stage, once the tree stands
+$(TOP)/8_cts.odb: flow/scan_reorder.tcl flow/scan_stitch.tcl flow/scan_lib.tcl
+
 # Global route, then detailed route only from a global route without overflow and with timing within
 # these limits (ps).
 TOP_ROUTE_SETUP_LIMIT ?= -20
@@ -68,6 +71,18 @@ $(TOP)/reports/final.txt: $(TOP)/final.spef flow/top_final_report.tcl $(top_stag
 	  CLOCK_TREE_BUILT=1 TAP_SPREAD_LIMIT=$(TAP_SPREAD_LIMIT))
 	cat $@
 
+# The lane-tap spread must stop the final report against a limit of 1 ps on the same final top. That run
+# writes reports/final_taps_bad_failed.txt beside the real report.
+.PHONY: tap-spread-bad
+tap-spread-bad: $(TOP)/final.odb $(TOP)/final.spef
+	@mkdir -p $(TOP)/logs
+	@if env DESIGN=nlf_top STAGE_DIR=$(TOP) SDC=constraints/nlf_top.sdc CELL_LEFS="$(nlf_top_LEFS)" TOP_LAYER=$(nlf_top_TOP_LAYER) \
+	  ROUTER_SETTINGS=$(nlf_top_ROUTER_SETTINGS) DB_IN=$(TOP)/final.odb SPEF_IN=$(TOP)/final.spef $(top_corners) CLOCK_TREE_BUILT=1 \
+	  TAP_SPREAD_LIMIT=1 REPORT_STAGE=final_taps_bad $(PNR) flow/top_final_report.tcl > $(TOP)/logs/tap_spread_bad.log 2>&1; then \
+	  tail -20 $(TOP)/logs/tap_spread_bad.log; echo "the lane taps passed a spread limit of 1 ps"; exit 1; fi
+	@grep -E '^FAIL lane taps' $(TOP)/logs/tap_spread_bad.log
+	@echo "the lane-tap spread fails against a limit of 1 ps, as it must"
+
 # Flat timing of both levels in OpenSTA, one corner and mode a session. The netlists and parasitics
 # are named by variables, so that any layout of either level can be timed.
 STA = sta -no_init -no_splash -exit
@@ -102,7 +117,7 @@ flat-timing: $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) $(FLAT_LANE_NETLIST) $(FLAT_LA
 	for session in $(flat_sessions); do \
 	  set -- $$session; \
 	  echo "flat timing: $$2 at $$1"; \
-	  grep -h -E '^(FAIL|note|$$2 |clk|ring_clk)' $(FLAT_DIR)/$$2_$$1.log || tail -5 $(FLAT_DIR)/$$2_$$1.log; \
+	  grep -h -E "^(FAIL|$$2 |clock pins|clk|ring_clk)" $(FLAT_DIR)/$$2_$$1.log || tail -5 $(FLAT_DIR)/$$2_$$1.log; \
 	done; \
 	exit $$status
 
@@ -114,6 +129,17 @@ flat-timing-bad: $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) $(FLAT_LANE_NETLIST)
 	  tail -20 $(FLAT_DIR)/bad.log; echo "flat timing passed without the lanes' parasitics"; exit 1; fi
 	@grep -m1 '^FAIL' $(FLAT_DIR)/bad.log
 	@echo "flat timing fails without the lanes' parasitics, as it must"
+
+# the flat run must fail in shift where the constraints hold every clock gate's test enable at 1 on the
+# gate itself, which leaves the registers behind the gates without a clock
+.PHONY: clock-pins-bad
+clock-pins-bad: $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) $(FLAT_LANE_NETLIST) $(FLAT_LANE_SPEF)
+	@mkdir -p $(FLAT_DIR)
+	@if env $(call flat_env,SS,shift) SDC=tests/cases/checks/gates_held.sdc LIBS="$(call flat_libs,SS)" LANE_SPEF=$(FLAT_LANE_SPEF) \
+	  REPORTS=$(FLAT_DIR)/clock_pins_bad $(STA) scripts/flat_timing.tcl > $(FLAT_DIR)/clock_pins_bad.log 2>&1; then \
+	  tail -20 $(FLAT_DIR)/clock_pins_bad.log; echo "flat timing passed with the clock gates' test enables held at 1"; exit 1; fi
+	@grep -E '^FAIL.*have no clock' $(FLAT_DIR)/clock_pins_bad.log
+	@echo "flat timing fails on tests/cases/checks/gates_held.sdc, as it must"
 
 # GDS of the top: the kit's cell layouts and the lanes' GDS placed as instances; the SRAMs and register
 # files have no layout and stay empty.

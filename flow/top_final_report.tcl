@@ -44,7 +44,11 @@ proc wire_by_layer {def names} {
 }
 
 read_spef $::env(SPEF_IN)
-set report [write_stage_report final]
+set stage final
+if {[info exists ::env(REPORT_STAGE)]} {
+  set stage $::env(REPORT_STAGE)
+}
+set report [write_stage_report $stage]
 
 # router violations, wire by layer of the H-tree, and the lane taps
 set out [open $report a]
@@ -56,6 +60,7 @@ foreach {name length} [wire_by_layer $::env(STAGE_DIR)/final.def {clk clk_trunk 
 }
 
 # lane taps at both corners
+set failed {}
 set lanes [lsort -dictionary [lmap cell [get_cells -filter "ref_name == nlf_lane" *] { get_full_name $cell }]]
 foreach corner {ss ff} {
   set taps {}
@@ -69,7 +74,17 @@ foreach corner {ss ff} {
   set spread [expr {[tcl::mathfunc::max {*}$taps] - [tcl::mathfunc::min {*}$taps]}]
   puts $out [format "lane taps at %s: %s ps, within %.1f ps" $corner [join [lmap tap $taps { format %.1f $tap }] ", "] $spread]
   if {$spread > $::env(TAP_SPREAD_LIMIT)} {
-    puts $out [format "FAIL lane taps at %s spread over %.1f ps, limit %.1f ps" $corner $spread $::env(TAP_SPREAD_LIMIT)]
+    lappend failed [format "FAIL lane taps at %s spread over %.1f ps, limit %.1f ps" $corner $spread $::env(TAP_SPREAD_LIMIT)]
+    puts $out [lindex $failed end]
   }
 }
 close $out
+file delete [file rootname $report]_failed.txt
+
+# The report of a broken limit is moved aside, so that make does not take the step as done next time.
+if {[llength $failed]} {
+  file rename -force $report [file rootname $report]_failed.txt
+  puts [join $failed "\n"]
+  puts "report: [file rootname $report]_failed.txt"
+  exit 1
+}

@@ -151,8 +151,49 @@ proc check_pins {name pattern edge layer low high share {except {}}} {
   set span [expr {[tcl::mathfunc::max {*}$along] - [tcl::mathfunc::min {*}$along]}]
   set need [expr {$share * ($high - $low)}]
   set ok [expr {![llength $wrong] && $span >= $need}]
-  result $name $ok "[llength $found] pins on the $edge edge on $layer over [format %.1f $span] um\
-    (at least [format %.1f $need])[expr {[llength $wrong] ? ", wrong: [lrange $wrong 0 4]" : ""}]"
+  set detail "[llength $found] pins on the $edge edge on $layer over [format %.1f $span] um"
+  if {$need > 0} {
+    append detail " (at least [format %.1f $need])"
+  }
+  if {[llength $wrong]} {
+    append detail ", wrong: [lrange $wrong 0 4]"
+  }
+  result $name $ok $detail
+}
+
+# pins of some patterns on one edge and layer, each above low and at most at high along the edge
+proc pins_along {name patterns edge layer low high} {
+  set found {}
+  set wrong {}
+  foreach pattern $patterns {
+    set matched [pins $pattern]
+    if {![llength $matched]} {
+      lappend wrong "no $pattern pins"
+    }
+    lappend found {*}$matched
+  }
+  set found [lsort -unique $found]
+  set positions {}
+  foreach pin $found {
+    lassign $pin port pin_layer x y
+    set along [expr {$edge in {west east} ? $y : $x}]
+    lappend positions $along
+    if {[edge_of $x $y] ne $edge || $pin_layer ne $layer} {
+      lappend wrong "$port ([edge_of $x $y], $pin_layer)"
+    } elseif {$along <= $low || $along > $high} {
+      lappend wrong "$port at [format %.2f $along] um"
+    }
+  }
+  set detail "[llength $found] pins on the $edge edge on $layer"
+  if {[llength $positions]} {
+    append detail " at [format %.2f [tcl::mathfunc::min {*}$positions]] to [format %.2f [tcl::mathfunc::max {*}$positions]] um"
+  }
+  append detail ", allowed above [format %.2f $low] and up to [format %.2f $high] um"
+  if {[llength $wrong]} {
+    append detail ", [llength $wrong] wrong: [lrange $wrong 0 4]"
+  }
+  result $name [expr {![llength $wrong]}] $detail
+  return $positions
 }
 
 # routing layers
@@ -393,13 +434,19 @@ proc cells_in {region kinds} {
 if {$level eq "nlf_lane"} {
   set async_ports {}
   check outline {
-    set rows [expr {round($die_height / 0.27)}]
-    result outline [expr {$rows == 415 && [$die xMin] == [$core xMin] && [$die dx] == [$core dx]}] \
-      "[format %.3f $die_width] x [format %.3f $die_height] um, $rows rows"
+    set rows [expr {$die_height / 0.27}]
+    set steps [expr {$die_width / 0.432}]
+    set whole [expr {abs($rows - round($rows)) < 1e-3 && abs($steps - round($steps)) < 1e-3}]
+    result outline [expr {$whole && [$die xMin] == [$core xMin] && [$die dx] == [$core dx]}] \
+      "[format %.3f $die_width] x [format %.3f $die_height] um, [format %.2f $rows] rows,\
+      [format %.2f $steps] steps of 0.432 um across"
   }
   check utilization {
+    set target $::env(PLACED_UTILIZATION)
+    set tolerance $::env(PLACED_TOLERANCE)
     set value [utilization]
-    result utilization [expr {abs($value - 52.0) <= 3.0}] "[format %.1f $value] % of the core, target 52 +/- 3"
+    result placed_utilization [expr {abs($value - $target) <= $tolerance}] \
+      "[format %.2f $value] % of the core, target $target +/- $tolerance"
   }
   check macros {
     set windows [macros_of fakeram_256x128]
@@ -445,15 +492,10 @@ if {$level eq "nlf_lane"} {
     result keepouts [expr {![llength $found]}] "[llength $found] cells in SRAM halos or the channels between columns[expr {[llength $found] ? ": [lrange $found 0 4]" : ""}]"
   }
   check pins {
-    check_pins spine_pins * east M4 0 $die_height 0.9 clk
-    check_pins output_spread out_* east M4 0 $die_height 0.9
-    set dist [lmap pin [pins dist_*] { lindex $pin 3 }]
-    if {[llength $dist]} {
-      set mean [expr {[tcl::mathop::+ {*}$dist] / [llength $dist]}]
-      result dist_pins [expr {$mean < $die_height / 2}] "distribution links centred [format %.1f $mean] um from the channel edge"
-    } else {
-      result dist_pins 0 "no distribution link pins"
-    }
+    check_pins spine_pins * east M4 0 $die_height 0.0 clk
+    set near [pins_along near_pins {out_* dist_* prog_* err_*} east M4 0 70.0]
+    set highest [expr {[llength $near] ? [tcl::mathfunc::max {*}$near] : 0.0}]
+    pins_along far_pins {ring_* scan_* rst_n ring_rst_n} east M4 $highest $die_height
     set clock [pins clk]
     lassign [lindex $clock 0] - layer x y
     result clock_pin [expr {[llength $clock] == 1 && [edge_of $x $y] eq "south" && abs($x - $die_width / 2) < 1.0 && $layer eq "M5"}] \

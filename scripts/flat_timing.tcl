@@ -87,6 +87,24 @@ if {[catch {read_sdc $::env(SDC)} message]} {
 }
 set_propagated_clock [all_clocks]
 
+# The kit's clock gates pass the rising edge only by their unconditional CLK to GCLK arc, which the timer
+# drops when the condition of their fall-only arc (ENA + !ENA*SE) holds. With scan_en at 1 in shift, the
+# registers behind them would go unclocked, so test enables held at 1 are set don't-care: the gate passes
+# both edges, as it does with SE at 1, and every other load of scan_en keeps its value. Case analysis on
+# a gate's own pin is left as it stands.
+set held_gates {}
+set gates [get_cells -quiet -hierarchical -filter "is_clock_gate == 1" *]
+if {[llength $gates]} {
+  foreach pin [get_pins -quiet -of_objects $gates -filter "lib_pin_name == SE"] {
+    if {[sta::pin_sim_logic_value $pin] eq "1" && [sta::pin_case_logic_value $pin] eq "X"} {
+      lappend held_gates $pin
+    }
+  }
+}
+if {[llength $held_gates]} {
+  set_logic_dc $held_gates
+}
+
 # slack
 set setup [worst_slack -max]
 set setup_total [total_negative_slack -max]
@@ -106,9 +124,28 @@ if {$hold < 0} {
   lappend failed [format "hold %.1f ps" $hold]
 }
 
-# Insertion and skew over both levels, in the functional mode. With scan_en held at 1 the timer passes
-# no edge through the clock gates, so in shift the registers behind them have no clock and their shift
-# paths go untimed here. They are counted instead.
+# register and SRAM clock pins without a rising clock edge
+set clock_pins [all_registers -clock_pins]
+set unclocked {}
+foreach pin $clock_pins {
+  set arrival [get_property $pin arrival_max_rise]
+  if {$arrival eq "" || $arrival < -1e20 || $arrival > 1e20} {
+    lappend unclocked [get_full_name $pin]
+  }
+}
+set out [open $::env(REPORTS)/unclocked.txt w]
+foreach name $unclocked {
+  puts $out $name
+}
+close $out
+lappend lines "clock pins: [llength $clock_pins] of registers, clock gates and SRAMs,\
+  [llength $unclocked] without a clock, [llength $held_gates] gate test enables set don't-care"
+if {[llength $unclocked]} {
+  lappend failed "[llength $unclocked] register clock pins have no clock, first [lindex $unclocked 0],\
+    see $::env(REPORTS)/unclocked.txt"
+}
+
+# insertion and skew over both levels, in the functional mode
 if {$mode eq "func"} {
   foreach clock {clk ring_clk} {
     lassign [clock_figure_lines [clock_figures $clock] $::env(INSERTION_LIMIT) $::env(SKEW_LIMIT)] clock_lines clock_failed
@@ -117,15 +154,6 @@ if {$mode eq "func"} {
       lappend failed {*}$clock_failed
     }
   }
-} else {
-  set unclocked 0
-  foreach pin [all_registers -edge_triggered -clock_pins] {
-    set arrival [get_property $pin arrival_max_rise]
-    if {$arrival eq "" || $arrival < -1e20 || $arrival > 1e20} {
-      incr unclocked
-    }
-  }
-  lappend lines "note: $unclocked register clock pins get no clock through the gates in shift, and their paths are untimed here"
 }
 
 set out [open $::env(REPORTS)/summary.txt w]
