@@ -85,7 +85,7 @@ if {$setup < 0 || $hold < 0} {
   check_placement -verbose
   global_route -end_incremental
   set report $::env(STAGE_DIR)/reports/11_eco_repair.rpt
-  detailed_route -output_drc $report -droute_end_iter 64 -bottom_routing_layer M1 \
+  detailed_route -output_drc $report -droute_end_iter 64 -bottom_routing_layer M2 \
     -top_routing_layer $::env(TOP_LAYER) -verbose 1
   filler_placement $fillers
 } else {
