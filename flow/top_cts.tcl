@@ -281,6 +281,9 @@ foreach pad $pads {
 detailed_placement
 check_placement -verbose
 
+# scan chain 4 in clock-tree order, ahead of any hold padding
+source $::env(FLOW_DIR)/scan_reorder.tcl
+
 # port budgets follow the tree, then setup and hold repair
 set ::clock_tree_built 1
 read_sdc_strict $::env(SDC)
@@ -330,7 +333,9 @@ puts $out [format "hold repair: %d cells, %.1f um2, %.1f%% of cell area" \
   [expr {[dict get $after_hold cells] - [dict get $before_hold cells]}] \
   [expr {[dict get $after_hold area] - [dict get $before_hold area]}] \
   [expr {100.0 * ([dict get $after_hold area] - [dict get $before_hold area]) / [dict get $after_hold area]}]]
+puts $out "hold buffers on scan inputs: [scan_hold_buffers $block]"
 close $out
 exec cat $::env(STAGE_DIR)/reports/8_cts_clocks.txt >> $report
+exec cat $::env(STAGE_DIR)/reports/8_cts_scan.txt >> $report
 
 save_stage 8_cts
