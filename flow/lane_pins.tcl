@@ -46,7 +46,7 @@ set count [expr {[llength $outputs] + [llength $near]}]
 set taken_outputs 0
 set taken_near 0
 set slot 0
-foreach y [slots $count 1.0 [expr {$band + 1.0}]] {
+foreach y [slots $count 1.0 $band] {
   if {$taken_outputs * $count < ($slot + 1) * [llength $outputs] && $taken_outputs < [llength $outputs]} {
     set port [lindex $outputs $taken_outputs]
     incr taken_outputs
