@@ -5,6 +5,7 @@ lane 2,lane,"GDS, whole sign-off","-117.9 (+46.4 without ``ring_lane_id``), sign
 lane 3,lane,"GDS, whole sign-off","+43.0, sign-off +56.5",0,+12.0,0,0,3342.5,:doc:`lane_closure`
 lane 4,lane,"GDS, whole sign-off",+38.7,0,+10.7,0,0,about 3340,:doc:`lane_closure`
 lane 5,lane,"GDS, whole sign-off: SIGNOFF PASS","+22.2, sign-off +28.4",0,"+11.0, sign-off +8.7",0,0,3339,:doc:`lane_closure`
+lane 6,lane,"GDS, whole sign-off: SIGNOFF PASS, recorded","+33.7, sign-off +35.8",0,"+11.0, sign-off +11.0",0,0,3370.0,:doc:`lane_outline`
 top cts 1,top,clock tree,-35.4,-3779.7,-145.2,,,6135.2,:doc:`top_clock_tree`
 top cts 2,top,clock tree,+9.6,0.0,+11.9,,,5998.4,:doc:`top_clock_tree`
 top cts 3,top,clock tree,+37.3,0.0,+12.0,,,5800.8,:doc:`top_clock_tree`
