@@ -29,26 +29,32 @@ add_pdn_connect -grid srams -layers {M4 M5}
 
 pdngen
 
-# Every east-west wire of the spine crosses the register files on M6, and next to the files' pin edges
-# the same M6 tracks carry the wires that turn down to the pins. The stacks from the M5 straps to the
-# M8 pairs take M6 and M7 tracks there, and the router left shorts under them. The stacks within
-# 1.5 um of a file's or the table's pin edge come out: the straps there stay joined to the mesh through
-# the memories' M4 supply bars and their other straps, and through their own stacks beyond the memory.
-proc pin_edge_bands {margin} {
+# Each memory's pin edge has an escape channel of at least 4 um in front of it, through which the
+# wires to its pins turn north and south on M3 and M5. No supply stack stands in it or within 1.5 um
+# inside the memory's edge, and the M5 straps stop short of it, since the channel holds no rows to feed:
+# with the straps in place the global route overflowed at the north-west channel's mouth. The memories
+# stay joined to the mesh through their M4 supply bars and the straps over them.
+proc escape_channels {inner outer} {
   set block [ord::get_db_block]
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-  set bands {}
+  set channels {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ni {fakeregfile_128x64 fakeram_256x64}} {
       continue
     }
     set box [$inst getBBox]
+    set y0 [expr {[$box yMin] - $dbu}]
+    set y1 [expr {[$box yMax] + $dbu}]
     # the pins stand on the master's west edge, which MY and R180 turn east
-    set edge [expr {[$inst getOrient] in {MY R180} ? [$box xMax] : [$box xMin]}]
-    set half [expr {round($margin * $dbu)}]
-    lappend bands [list [expr {$edge - $half}] [$box yMin] [expr {$edge + $half}] [$box yMax]]
+    if {[$inst getOrient] in {MY R180}} {
+      set edge [$box xMax]
+      lappend channels [list [expr {$edge - round($inner * $dbu)}] $y0 [expr {$edge + round($outer * $dbu)}] $y1 $edge 1]
+    } else {
+      set edge [$box xMin]
+      lappend channels [list [expr {$edge - round($outer * $dbu)}] $y0 [expr {$edge + round($inner * $dbu)}] $y1 $edge -1]
+    }
   }
-  return $bands
+  return $channels
 }
 proc via_layers {box} {
   set via [$box getTechVia]
@@ -57,36 +63,54 @@ proc via_layers {box} {
   }
   list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]
 }
-set bands [pin_edge_bands 1.5]
-if {[llength $bands] != 9} {
-  error "expected nine memories with pin edges, found [llength $bands]"
+set channels [escape_channels 1.5 4.0]
+if {[llength $channels] != 9} {
+  error "expected nine memories with pin edges, found [llength $channels]"
 }
 set removed 0
+set cut 0
 foreach name {VDD VSS} {
   foreach swire [[[ord::get_db_block] findNet $name] getSWires] {
     foreach box [$swire getWires] {
-      # the stacks' vias, and their landing pieces on M6 and M7, where the grid has no straps
-      if {[$box isVia]} {
-        if {[lindex [via_layers $box] 0] ni {M5 M6 M7}} {
-          continue
-        }
-      } elseif {[[$box getTechLayer] getName] ni {M6 M7}} {
-        continue
-      }
       set x [expr {([$box xMin] + [$box xMax]) / 2}]
       set y [expr {([$box yMin] + [$box yMax]) / 2}]
-      foreach band $bands {
-        lassign $band x0 y0 x1 y1
-        if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+      if {[$box isVia]} {
+        set layer [lindex [via_layers $box] 0]
+      } else {
+        set layer [[$box getTechLayer] getName]
+      }
+      foreach channel $channels {
+        lassign $channel x0 y0 x1 y1 edge side
+        if {$x < $x0 || $x > $x1} {
+          continue
+        }
+        if {[$box isVia] || $layer in {M3 M4 M6 M7}} {
+          # stacks and their landing pieces
+          if {$layer in {M2 M3 M4 M5 M6 M7} && $y >= $y0 && $y <= $y1} {
+            odb::dbSBox_destroy $box
+            incr removed
+            break
+          }
+        } elseif {$layer eq "M5" && ($x - $edge) * $side > 0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
+          # straps in front of the pin edge, cut round the channel
+          set type [$box getWireShapeType]
+          set tech_layer [$box getTechLayer]
+          lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] bx0 by0 bx1 by1
           odb::dbSBox_destroy $box
-          incr removed
+          if {$by0 < $y0} {
+            odb::dbSBox_create $swire $tech_layer $bx0 $by0 $bx1 $y0 $type
+          }
+          if {$by1 > $y1} {
+            odb::dbSBox_create $swire $tech_layer $bx0 $y1 $bx1 $by1 $type
+          }
+          incr cut
           break
         }
       }
     }
   }
 }
-puts "supply vias and landing pieces from M5 to M8 taken out beside the memories' pin edges: $removed"
-if {!$removed} {
-  error "no supply via stood beside the memories' pin edges: the grid has changed"
+puts "escape channels: $removed supply vias and landing pieces taken out, $cut M5 straps cut"
+if {!$removed || !$cut} {
+  error "no supply via or strap stood in the escape channels: the grid has changed"
 }

@@ -16,11 +16,11 @@ proc overflow_count {file} {
   return $count
 }
 
-# Over the register files (M1 to M4 blocked) and the lanes (up to M5) M6 is the only horizontal layer,
-# and every east-west wire of the spine crosses the files' column on it, so M6 and M7 keep more of
-# their tracks than the lower layers.
+# The lower layers keep a quarter of their tracks for the cells' pin access. M6 and M7 hold no cell pins
+# and keep none: under the M8 straps the supply stacks leave a gcell one or two M6 tracks, and a 10%
+# reserve rounded there to a whole track (one to six edges over, each with free tracks).
 set_global_routing_layer_adjustment M2-M5 0.25
-set_global_routing_layer_adjustment M6-$::env(TOP_LAYER) 0.10
+set_global_routing_layer_adjustment M6-$::env(TOP_LAYER) 0.0
 
 # global route with repair, or detailed route on its guides and fill
 if {$::env(ROUTE_STEP) eq "global"} {
