@@ -127,3 +127,82 @@ bench runs are those of the top-level testbench (Testbench, runs), named by thei
      - Serious
      - A partly filled beat leaves as soon as the lane has no further slot ready (Output streams).
      - ``+test=empty`` with a short window followed by a list above 16,384 children and an in-order consumer
+
+Review of the revised plan
+--------------------------
+
+The plan as revised after the first full layout of both levels was reviewed in the same way: one pass worked cases
+through the changed parts and recomputed their budgets (P1 to P5), and the dealing rule that P4 asked for was then
+given to a reviewer with no part in it before it was built (D1 to D4). The rule's trial is described in the Design
+plan (Throughput).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - A 1.6 um M8 strap lands a 1.6 um piece on M6, over the deck's widest M6 shape, and takes about 28 M6 tracks.
+       Narrower straps alone free no tracks, since the same cuts then need more straps.
+     - Serious
+     - Strap width from the deck (M6 landing pieces an odd multiple of 32 nm, at most 544 nm), strap count from the
+       top's drop analysis with the lanes loaded, and the band's room from the memories leaving it.
+     - The top's sign-off (drc, ir) and the global route's overflow
+   * - P2
+     - With the memories at the spine's ends, 30% to 37% of each lane bus started beside them, and the east lanes'
+       far distribution pins stood 43.5 um from the nearest row.
+     - Serious
+     - The output, distribution, progress and error pins take the 70 um of the lane edge nearest the channel.
+     - The floorplan check (near_pins, far_pins); the top's global route at zero overflow
+   * - P3
+     - A beat with three window ends of one lane is rare on the workload and accounts for at most 0.05 of the 51
+       missing indices per 1,000 cycles.
+     - Serious
+     - The bench counts each lane's idle slots by cause over the cycles that the figure covers.
+     - ``+test=workload`` with its idle-slot counts (Testbench)
+   * - P4
+     - Chunks of 176 parents at three children a list have 12 windows, lane 3 always gets the one-parent window, and
+       the block gives 29.3 indices a cycle (240 parents: 30.0).
+     - Serious
+     - Not built in this release. A rule that deals each window to the lane of least cost was written, reviewed (D1
+       to D4) and built as a trial of the distributor alone, but D3 shows that the validity link, not the dealing,
+       bounds these chunk lengths. Listed as open.
+     - The throughput runs at fixed chunk lengths (Testbench)
+   * - P5
+     - A lane at a 15,200 um2 ceiling gave a die over a 76,000 um2 ceiling, and one spine end must hold five memories
+       abreast with escape channels.
+     - Minor
+     - Ceilings of 15,000 and 77,000 um2; the spine's width set by its end rows; the lane outline from the last final
+       layout; 52% applies to the final layout.
+     - Sign-off goals on ``die_area_um2``; the floorplan check (placed_utilization)
+   * - D1
+     - Weighting a window by its slots alone: a 6,144-child list split over lanes 0 to 2 sends the next 257 empty
+       windows to lane 3, whose five-cycle window writes then pace the block (1,393 cycles against 433 in rotation).
+     - Serious
+     - Each window costs at least 40 slots, and a lead ``D`` keeps the window writes and the slots in view.
+     - The trial's own bench (not in the project)
+   * - D2
+     - The rule can deal two windows in a row to one lane, and the in-order distributor then waits up to four cycles
+       for that lane's window link (176 parents: 34 of 40 chunks under slot weights).
+     - Serious
+     - None. In the trial build about 23% of the deals went to the lane of the window before, and at 240 parents the
+       rule gave 28.6 indices a cycle against 29.4 in rotation (176: 21.7 for both; 304: 30.2 against 29.9), on a
+       bench of the top that follows the rule. This and D3 kept the rule out of the release.
+     - The trial's own bench (not in the project)
+   * - D3
+     - Every lane takes every validity beat as eight rows of a 64-bit link, so chunks of 176 parents need 24 rows a
+       chunk per lane against 16.5 cycles of slots: at most 22 indices a cycle under any dealing rule (240 parents: 30).
+     - Serious
+     - None in this release: the validity link stays 64 bits wide. The limit is stated in the plan (Throughput) and
+       listed as open.
+     - The throughput runs at fixed chunk lengths
+   * - D4
+     - The rule did not say when the consumer clears its loads, and the outputs cannot show a core reset.
+     - Minor
+     - The consumer clears its state and drops any partly read window at the end of a core reset.
+     - The trial's own bench (not in the project)
+

@@ -185,28 +185,85 @@ short M7 stubs to the four lane clock pins. Its buffers stand at mirrored positi
 pin to a lane tap and 330 ps inside a lane at SS, 530 ps in all against the 595 ps limit, with skew at most 100 ps
 across both levels. ``ring_clk`` has its own tree from the north edge.
 
+Short chunks and the dealing of windows
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every validity beat goes to every lane as eight rows of the 64-bit validity link, one row a cycle, whatever part of the
+beat the chunk uses. A chunk of 176 parents at three children a list has one parent beat and two child beats, 24 rows
+for each lane against 528 children, so no dealing rule can give more than 22.0 indices a cycle (240 parents: 30.0).
+Strict rotation adds a second loss at window counts that are a multiple of four, since one lane always gets the
+chunk's short last window.
+
+A rule that deals each window to the lane of least cost was written and reviewed (Design review, D1 to D4). A lane's
+cost grows by a window's slots, but by at least 40 (the five cycles of its window writes), with a bounded lead of
+writes over slots, and the consumer can follow it by counting ``keep`` bits. Built as a trial in the distributor and
+run with a consumer that follows it, it gave 21.7 indices a cycle at 176 parents (rotation 21.7), 28.6 at 240
+(rotation 29.4) and 30.2 at 304 (rotation 29.9), and dealt about 23% of the windows to the lane of the window before,
+where the distributor waits for that lane's window link. The release keeps strict rotation. The change that would
+lift the short-chunk limit is to send only the rows of a validity beat that hold the chunk's bits (12 rows at 176
+parents, 16 at 240), which also cuts the child tile's writes. It changes the lane interface and is not built.
+
 Floorplan
 ---------
 
-The die is a rectangle of about 296 by 226 um (1.31 to 1), long east-west. The lanes sit at the corners: ``u_lane0``
-north-west in R0, ``u_lane1`` north-east in MY, ``u_lane2`` south-west in MX and ``u_lane3`` south-east in R180, each
-mirrored so that its pin edge faces the spine. The spine, about 40 um wide, runs the full height. The horizontal arm of
-the cross is a plain channel of 10 um between the north and south lanes. It holds the H-tree bar and its buffers and no
-logic.
+The die is a rectangle of 314.928 by 238.986 um (1.32 to 1), long east-west. The lanes sit at the corners:
+``u_lane0`` north-west in R0, ``u_lane1`` north-east in MY, ``u_lane2`` south-west in MX and ``u_lane3`` south-east in
+R180, each mirrored so that its pin edge faces the spine. The spine, 59.184 um wide, runs the full height. The
+horizontal arm of the cross is a plain channel of 9.99 um between the north and south lanes. It holds the H-tree bar and
+its buffers and no logic.
 
-The eight register files stand on the spine's centre line in two groups of four, north and south of the channel row,
-pins facing outward. The descriptor table, error collection and ring node sit at the north end, near the ring and scan
-pins. The input register and the west lanes' distribution registers sit in the spine's west half, and the east lanes'
-in its east half, each beside its lane's pins.
+The east-west buses cross the spine in a band of about 150 um around the channel: the west lanes' outputs (2 x 282
+wires), the east lanes' distribution, progress and error links (2 x 263) and the input bus on its way to the east half.
+The register files and the descriptor table stand in two rows at the spine's ends, out of that band, so the band keeps
+its M2, M4 and M6 tracks for those wires and the staging FIFO's buses run north and south to the files. The south row
+holds five register files and the north row three with the descriptor table, near the ring and scan pins. Files stand
+back to back in pairs, and each pin edge faces an escape channel of at least 4 um, which no supply stack enters. Each
+row stands 2.5 um clear of the lanes' edges, where the lanes' reset, ring and scan pins sit. The spine's width is set
+by the south row: 2 x 2.5 um of clearance, five files of 8.36 um and three channels, rounded up to the 0.432 um step of
+the cell sites and the M5 pitch. Error collection and the ring node sit at the north end. The input register and the
+west lanes' distribution registers sit in the spine's west half, and the east lanes' in its east half, each beside its
+lane's pins.
 
 Inside a lane, the four SRAMs stand in three columns at the outer edge (two 256x128 and the two 256x64 stacked), about
-8 um apart, all with pins facing the logic, and with about 12 um free above and below for the pin escape and the hold
-buffers at their inputs. The logic lies between the SRAMs and the spine edge. Every lane signal pin is on the spine
-edge, on M4, spread over its whole length. The lane's ``clk`` pin sits at the middle of its channel edge.
+8 um apart, all with pins facing the logic, and with about 15 um free above and below for the pin escape and the hold
+buffers at their inputs. The logic lies between the SRAMs and the spine edge. Every lane signal pin is on the spine edge
+on M4. The output, distribution, progress and error pins (545) take the 70 um nearest the channel, which every
+orientation maps into the band, one every 0.128 um, with the outputs spread evenly among the others. The reset, ring and
+scan pins (45) take the last 20 um at the far end. The lane's ``clk`` pin sits at the middle of its channel edge.
 
-The input pins spread along the whole west edge on M6, and the output pins along the whole east edge on M6. The west
-lanes' outputs cross the spine, and every lane's outputs then run east over the east lanes on M6. Lanes route M1 to M5
-and the top M1 to M7. M8 and M9 carry power.
+The input pins spread along the whole west edge on M6, and the output pins along the whole east edge on M6, each on a
+track that the supply stacks leave free. The west lanes' outputs cross the spine, and every lane's outputs then run
+east over the east lanes on M6. Lanes route M1 to M5 and the top M1 to M7. M8 and M9 carry power.
+
+Routing budget of the band
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The band between the two rows of memories is 163.2 um tall (33.6 to 196.8 um). The table counts its horizontal tracks
+and the nets that cross the spine's centre line inside it on each layer in the routed top (top route 13).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Pitch
+     - Tracks in the band
+     - Taken by supply stacks
+     - Nets across the centre line
+   * - M2
+     - 0.036 um
+     - 4,533
+     - 0
+     - 678
+   * - M4
+     - 0.048 um
+     - 3,400
+     - 0
+     - 1,405
+   * - M6
+     - 0.064 um
+     - 2,550
+     - about 540, under the 1.6 um M8 straps (21%)
+     - 846
 
 Sizes
 ~~~~~
@@ -225,31 +282,35 @@ Sizes
      - about 3,000 um2
    * - Lane core
      - (cells, taps and SRAMs) / 0.52
-     - about 128 x 108 um
+     - 127.872 x 114.480 um (Outline at RTL freeze)
    * - Lane SRAM block
      - three columns of 16.72 um with two gaps of 8 um, plus margins
      - about 70 of the lane's 128 um
    * - Lane pins
      - window link 131, validity link 67, progress 23, output 282, errors 44, ring 36, scan 5, clocks and resets 4
-     - 592 on a 108 um edge, one every 0.18 um on M4
+     - 545 on the 70 um nearest the channel (one every 0.128 um) and 45 on the last 20 um, on M4
    * - Top west pins
      - 512 data, 8 user, valid, ready, last
-     - 523 on 226 um of M6
+     - 523 on 239 um of M6
    * - Top east pins
      - 4 x (256 + 8 + 8 + 8 + 2)
-     - 1,128 on 226 um of M6
+     - 1,128 on 239 um of M6
    * - Die
      - two lanes and the spine across, two lanes and the channel down
-     - about 296 x 226 um
+     - 314.928 x 238.986 um
 
 Outline at RTL freeze
 ~~~~~~~~~~~~~~~~~~~~~
 
-The RTL is frozen with the outlines below, which the layouts of both levels use. The lane's core is
-sized so that cells, taps and SRAMs fill 52% of it (53.0% placed in lane run 5). The spine is as wide
-as the top's own cells with scan, a buffer for each port and the nine memories need at 60% of its
-area, and the die grows 4 nm north so that the last M4 and M6 tracks stand at least 30 nm under the
-north edge for the ring and scan pins.
+The RTL is frozen with the outlines below, which the layouts of both levels use. The lane's core holds its final
+layout's cells, taps and SRAMs at 52%: the synthesized cell area with scan (2,991.4 um2) is grown by the ratio that lane
+run 5 showed between its final and its synthesized cells (1.116), and the lane is about 1.11 times as wide as it is
+tall, which keeps the die near 1.3 to 1. The spine's width is set by its south row of memories, and the die grows 36 nm
+north so that the last M4 and M6 tracks stand at least 30 nm under the north edge for the ring and scan pins.
+
+The utilization applies at two stages. The floorplan check holds the placed lane to 50.6% +/- 0.6 (lane run 6: 50.5%),
+the figure that leads to 52% once the clock tree, repair and hold buffers are in. The final layout of lane run 6 is at
+52.1%.
 
 .. list-table::
    :header-rows: 1
@@ -258,28 +319,29 @@ north edge for the ring and scan pins.
      - Outline
      - Area
    * - Lane (``nlf_lane``)
-     - 124.416 x 112.050 um
-     - 13,940.8 um2
+     - 127.872 x 114.480 um (424 rows)
+     - 14,638.8 um2, ceiling 15,000
    * - Spine
-     - 55.728 um wide, full height
+     - 59.184 um wide, full height
      -
    * - Channel
      - 9.99 um (37 rows) between the north and south lanes
      -
    * - Die (``nlf_top``)
-     - 304.560 x 234.094 um
-     - 71,295.7 um2
+     - 314.928 x 238.986 um
+     - 75,263.4 um2, ceiling 77,000
 
-A change to the RTL after the freeze needs a reason from a report, a review finding or a failing test,
-and is recorded with it.
+A change to the RTL after the freeze needs a reason from a report, a review finding or a failing test, and is recorded
+with it.
 
 Power
 -----
 
 Lanes carry M1 and M2 rails and M5 straps, with their supply pins on M5. The top carries M1 and M2 rails and M5 straps in
 the spine and channel, and an M8 and M9 mesh over the whole die that drops to the lanes' M5 pins through via stacks.
-The static drop limit of 2.5% per rail is shared as 1.5% inside a lane and 1.0% in the top, since the drops of the two
-levels add. The top's analysis loads each lane's supply pins with the lane's own power, cells and 10 mW of SRAMs. SRAM
+The static drop limit of 2.5% per rail is shared as 0.5% inside a lane and 2.0% in the top, since the drops of the two
+levels add. The first split (1.5% and 1.0%) gave the lane room that it never used: a lane drops 0.30% from ideal M5
+pins, and the top 1.81% with every lane loaded at its own 26.1 mW. The top's analysis loads each lane's supply pins with the lane's own power, cells and 10 mW of SRAMs. SRAM
 power for the drop analysis is 3 mW per 256x128, 2 mW per 256x64 and 1 mW per 128x64, estimates since the SRAM models
 carry none.
 
@@ -308,7 +370,7 @@ Budgets
    * - SLVT
      - at most 32% of cells
    * - IR drop
-     - lane 1.5%, top 1.0%
+     - lane 0.5%, top 2.0%
 
 The SRAM Liberty views are typical only, so SRAM timing carries a 10% derate, and every figure that rests on them is
 an estimate.
