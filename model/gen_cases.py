@@ -224,6 +224,19 @@ def workload(case, children):
     case.end()
 
 
+def fixed_lengths(case, parents, children=60000):
+    start_up(case)
+    case.consumer(CONSUMER_READY)
+    case.latency_bound(0)
+    case.measure(1)
+    for _ in range(-(-children // (3 * parents))):
+        case.random_chunk(parents, lambda: 3)
+    case.drain()
+    case.measure(0)
+    case.check_registers()
+    case.end()
+
+
 def latency(case):
     rng = case.rng
     start_up(case)
@@ -687,6 +700,12 @@ RUNS = {
     "ring": (9, lambda case, scale: ring(case)),
     "mixed": (10, lambda case, scale: mixed(case)),
 }
+
+# three children a list in chunks of one length, where the window count decides how evenly the lanes share
+FIXED_PARENTS = (160, 176, 192, 200, 208, 240, 256)
+
+for seed, parents in enumerate(FIXED_PARENTS, start=11):
+    RUNS[f"fixed{parents}"] = (seed, lambda case, scale, parents=parents: fixed_lengths(case, parents))
 
 
 def main():

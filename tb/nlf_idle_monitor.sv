@@ -1,0 +1,416 @@
+`timescale 1ns/1ps
+
+package nlf_idle_causes;
+
+  localparam int CHILD = 0;
+  localparam int EMPTY_WINDOW = 1;
+  localparam int TWO_ENDS = 2;
+  localparam int TWO_ENDS_RELOAD = 3;
+  localparam int LATE_RECORD = 4;
+  localparam int DEAL_INPUT = 5;
+  localparam int DEAL_STREAM = 6;
+  localparam int DEAL_CREDIT_OWN = 7;
+  localparam int DEAL_CREDIT_OTHER = 8;
+  localparam int DEAL_VALIDITY = 9;
+  localparam int DEAL_TAGS = 10;
+  localparam int DEAL_SPLIT = 11;
+  localparam int LINK_CREDIT = 12;
+  localparam int PARENT_BITS = 13;
+  localparam int READER_ROOM = 14;
+  localparam int FRONT_END = 15;
+  localparam int CHILD_BEAT = 16;
+  localparam int CHILD_STREAM = 17;
+  localparam int OUTPUT_HELD = 18;
+  localparam int REMAINDER = 19;
+  localparam int CAUSES = 20;
+
+  function automatic string cause_name(input int cause);
+    case (cause)
+      CHILD: return "child";
+      EMPTY_WINDOW: return "empty_window";
+      TWO_ENDS: return "two_ends";
+      TWO_ENDS_RELOAD: return "two_ends_reload";
+      LATE_RECORD: return "late_record";
+      DEAL_INPUT: return "deal_input";
+      DEAL_STREAM: return "deal_stream";
+      DEAL_CREDIT_OWN: return "deal_credit_own";
+      DEAL_CREDIT_OTHER: return "deal_credit_other";
+      DEAL_VALIDITY: return "deal_validity";
+      DEAL_TAGS: return "deal_tags";
+      DEAL_SPLIT: return "deal_split";
+      LINK_CREDIT: return "link_credit";
+      PARENT_BITS: return "parent_bits";
+      READER_ROOM: return "reader_room";
+      FRONT_END: return "front_end";
+      CHILD_BEAT: return "child_beat";
+      CHILD_STREAM: return "child_stream";
+      OUTPUT_HELD: return "output_held";
+      default: return "remainder";
+    endcase
+  endfunction
+
+endpackage
+
+// Follows one lane's beats from the expansion to the output with a cause for every slot, so that
+// each slot that leaves without a child carries the reason it was left empty.
+module nlf_lane_idle
+  import nlf_idle_causes::*;
+#(
+  parameter int LANE = 0,
+  // cycles from the deal of a window to the expansion taking its record, with nothing in the way
+  parameter int FRONT_LATENCY = 9
+) (
+  input  wire        clk,
+  input  wire        rst_n,
+
+  // expansion
+  input  wire        active_valid,
+  input  wire        step,
+  input  wire        active_closes,
+  input  wire        second_closes,
+  input  wire [7:0]  used_mask,
+  input  wire [7:0]  keep,
+  input  wire        compare_hold,
+  input  wire        encode_hold,
+  input  wire        encode_valid,
+  input  wire        win_valid,
+  input  wire        record_take,
+
+  // intersect, child bits and output
+  input  wire        beat_taken,
+  input  wire        skid_full,
+  input  wire        child_request,
+  input  wire        child_grant,
+  input  wire        child_forward,
+  input  wire        out_valid,
+  input  wire        out_ready,
+  input  wire [7:0]  out_keep,
+  input  wire [7:0]  out_window_end,
+
+  // front end
+  input  wire        reader_row_valid,
+  input  wire [1:0]  reader_filled,
+  input  wire        reader_header_room,
+  input  wire        checker_clamp_valid,
+  input  wire [2:0]  checker_clamp_row,
+  input  wire        checker_fetch_ready,
+  input  wire [2:0]  serializer_rows_left,
+  input  wire [2:0]  serializer_credits,
+
+  // distributor
+  input  wire        deal,
+  input  wire        dealer_beat_valid,
+  input  wire        dealer_beat_take,
+  input  wire        dealer_keep_offsets,
+  input  wire        dealer_keep_validity,
+  input  wire        dealer_is_descriptor,
+  input  wire        dealer_split_busy,
+  input  wire        dealer_split_near,
+  input  wire        dealer_split_deal,
+  input  wire [1:0]  dealer_lane,
+  input  wire [3:0]  dealer_lane_ready,
+
+  input  longint     cycle,
+  output logic [39:0] edge_codes,
+  output logic        edge_error
+);
+
+  typedef logic [39:0] codes_t;
+
+  function automatic codes_t all_slots(input int cause);
+    codes_t codes;
+    for (int slot = 0; slot < 8; slot++) codes[5*slot +: 5] = 5'(cause);
+    return codes;
+  endfunction
+
+  // what holds the distributor in this cycle
+  function automatic int dealer_cause();
+    int credit = dealer_lane == 2'(LANE) ? DEAL_CREDIT_OWN : DEAL_CREDIT_OTHER;
+    if (dealer_split_busy) begin
+      if (!dealer_split_near) return DEAL_SPLIT;
+      if (!dealer_lane_ready[dealer_lane]) return credit;
+      return DEAL_STREAM;
+    end
+    if (!dealer_beat_valid) return DEAL_INPUT;
+    if (dealer_beat_take || dealer_split_deal) return DEAL_STREAM;
+    if (dealer_keep_offsets) return credit;
+    if (dealer_keep_validity) return DEAL_VALIDITY;
+    if (dealer_is_descriptor) return DEAL_TAGS;
+    return REMAINDER;
+  endfunction
+
+  // Windows dealt to the lane and not yet taken by the expansion, and what the distributor did in
+  // the last cycles. A window dealt later than one front-end latency before it is needed is late
+  // because of whatever held the distributor in the cycle that it would have had to be dealt.
+  longint dealt_cycle[$];
+  int     dealer_history[FRONT_LATENCY + 1];
+
+  function automatic int next_window_cause();
+    if (dealt_cycle.size() == 0 || cycle - dealt_cycle[0] <= longint'(FRONT_LATENCY))
+      return dealer_history[cycle % (FRONT_LATENCY + 1)];
+    if (reader_row_valid && (reader_filled == 2'd0 || reader_filled == 2'd3) && !reader_header_room)
+      return READER_ROOM;
+    if (checker_clamp_valid && checker_clamp_row == 3'd4 && !checker_fetch_ready) return PARENT_BITS;
+    if (serializer_rows_left != 3'd0 && serializer_credits == 3'd0) return LINK_CREDIT;
+    return FRONT_END;
+  endfunction
+
+  // shadow of the compare, encode, skid and output registers
+  codes_t compare_codes;
+  codes_t encode_codes;
+  codes_t skid_codes;
+  codes_t out_codes;
+  logic   two_ends_before;
+  logic   record_error = 1'b0;
+
+  always @(posedge clk) begin
+    codes_t expand_codes;
+    codes_t slot_codes;
+    int     starved;
+
+    if (!rst_n) begin
+      two_ends_before <= 1'b0;
+      compare_codes <= all_slots(REMAINDER);
+      encode_codes <= all_slots(REMAINDER);
+      skid_codes <= all_slots(REMAINDER);
+      out_codes <= all_slots(REMAINDER);
+      record_error <= 1'b0;
+      dealt_cycle.delete();
+      foreach (dealer_history[position]) dealer_history[position] = REMAINDER;
+    end else begin
+      // expansion: used slots, then the reason for the rest
+      starved = next_window_cause();
+      if (active_valid) begin
+        for (int slot = 0; slot < 8; slot++) begin
+          if (used_mask[slot]) expand_codes[5*slot +: 5] = keep[slot] ? 5'(CHILD) : 5'(EMPTY_WINDOW);
+          else if (second_closes) expand_codes[5*slot +: 5] = 5'(TWO_ENDS);
+          else if (win_valid) expand_codes[5*slot +: 5] = 5'(LATE_RECORD);
+          else expand_codes[5*slot +: 5] = 5'(starved);
+        end
+      end else if (two_ends_before && win_valid) begin
+        expand_codes = all_slots(TWO_ENDS_RELOAD);
+      end else begin
+        expand_codes = all_slots(starved);
+      end
+
+      // intersect
+      if (beat_taken || !encode_valid) slot_codes = encode_codes;
+      else if (skid_full) slot_codes = all_slots(OUTPUT_HELD);
+      else if (child_request && !child_grant && !child_forward) slot_codes = all_slots(CHILD_BEAT);
+      else slot_codes = all_slots(CHILD_STREAM);
+
+      two_ends_before <= step && active_closes && second_closes;
+      if (!compare_hold) compare_codes <= expand_codes;
+      if (!encode_hold) encode_codes <= compare_codes;
+      if (beat_taken) skid_codes <= slot_codes;
+      if (out_ready || !out_valid) out_codes <= skid_full ? skid_codes : slot_codes;
+
+      // window bookkeeping, which fails on a record that was never dealt or outran the front end
+      if (record_take) begin
+        if (dealt_cycle.size() == 0 || cycle - dealt_cycle[0] < longint'(FRONT_LATENCY)) record_error <= 1'b1;
+        if (dealt_cycle.size() != 0) void'(dealt_cycle.pop_front());
+      end
+      if (deal) dealt_cycle.push_back(cycle);
+      dealer_history[cycle % (FRONT_LATENCY + 1)] = dealer_cause();
+    end
+  end
+
+  // codes of the slots that leave at this edge, checked against the beat itself
+  always_comb begin
+    edge_error = record_error;
+    if (!out_valid) begin
+      edge_codes = out_codes;
+      for (int slot = 0; slot < 8; slot++)
+        if (out_codes[5*slot +: 5] inside {CHILD, EMPTY_WINDOW}) edge_error = 1'b1;
+    end else if (!out_ready) begin
+      edge_codes = all_slots(OUTPUT_HELD);
+    end else begin
+      edge_codes = out_codes;
+      for (int slot = 0; slot < 8; slot++) begin
+        if ((out_codes[5*slot +: 5] == 5'(CHILD)) != out_keep[slot]) edge_error = 1'b1;
+        if ((out_codes[5*slot +: 5] == 5'(EMPTY_WINDOW)) != (!out_keep[slot] && out_window_end[slot]))
+          edge_error = 1'b1;
+      end
+    end
+    if (!rst_n) edge_error = 1'b0;
+  end
+
+endmodule
+
+// Runs the testbench and counts every lane's idle output slots by cause, over exactly the edges
+// that the testbench counts in its throughput figure.
+module nlf_idle_monitor
+  import nlf_idle_causes::*;
+;
+
+  localparam int LANES = 4;
+  localparam int PHASE_RUNNING = 1;
+
+  nlf_tb u_bench ();
+
+  wire clk = u_bench.clk;
+
+  longint cycle = 0;
+
+  always @(posedge clk) cycle <= cycle + 1;
+
+  wire [3:0][39:0] edge_codes;
+  wire [3:0]       edge_error;
+
+`define NLF_LANE_IDLE(n) \
+  nlf_lane_idle #(.LANE(n)) u_lane``n ( \
+    .clk(clk), \
+    .rst_n(u_bench.dut.u_lane``n.rst_n), \
+    .active_valid(u_bench.dut.u_lane``n.u_back.u_expand.active_valid), \
+    .step(u_bench.dut.u_lane``n.u_back.u_expand.step), \
+    .active_closes(u_bench.dut.u_lane``n.u_back.u_expand.active_closes), \
+    .second_closes(u_bench.dut.u_lane``n.u_back.u_expand.second_closes), \
+    .used_mask(u_bench.dut.u_lane``n.u_back.u_expand.used_mask), \
+    .keep(u_bench.dut.u_lane``n.u_back.u_expand.keep), \
+    .compare_hold(u_bench.dut.u_lane``n.u_back.u_expand.compare_hold), \
+    .encode_hold(u_bench.dut.u_lane``n.u_back.u_expand.encode_hold), \
+    .encode_valid(u_bench.dut.u_lane``n.u_back.u_expand.encode_valid), \
+    .win_valid(u_bench.dut.u_lane``n.u_back.u_expand.win_valid), \
+    .record_take(u_bench.dut.u_lane``n.u_back.u_expand.record_take), \
+    .beat_taken(u_bench.dut.u_lane``n.u_back.u_intersect.beat_taken), \
+    .skid_full(u_bench.dut.u_lane``n.u_back.u_out_packer.skid_full), \
+    .child_request(u_bench.dut.u_lane``n.u_streamer.tile_request), \
+    .child_grant(u_bench.dut.u_lane``n.u_streamer.tile_grant), \
+    .child_forward(u_bench.dut.u_lane``n.u_streamer.forward), \
+    .out_valid(u_bench.dut.u_lane``n.out_valid), \
+    .out_ready(u_bench.dut.u_lane``n.out_ready), \
+    .out_keep(u_bench.dut.u_lane``n.out_keep), \
+    .out_window_end(u_bench.dut.u_lane``n.out_window_end), \
+    .reader_filled(u_bench.dut.u_lane``n.u_reader.filled), \
+    .reader_row_valid(u_bench.dut.u_lane``n.u_reader.row_valid), \
+    .reader_header_room(u_bench.dut.u_lane``n.u_reader.header_room), \
+    .checker_clamp_valid(u_bench.dut.u_lane``n.u_checker.clamp_valid), \
+    .checker_clamp_row(u_bench.dut.u_lane``n.u_checker.clamp_row), \
+    .checker_fetch_ready(u_bench.dut.u_lane``n.u_checker.fetch_ready), \
+    .serializer_rows_left(u_bench.dut.g_link[n].u_serializer.rows_left), \
+    .serializer_credits(u_bench.dut.g_link[n].u_serializer.credits), \
+    .deal(u_bench.dut.u_dealer.deal[n]), \
+    .dealer_beat_valid(u_bench.dut.u_dealer.beat_valid), \
+    .dealer_beat_take(u_bench.dut.u_dealer.beat_take), \
+    .dealer_keep_offsets(u_bench.dut.u_dealer.keep_offsets), \
+    .dealer_keep_validity(u_bench.dut.u_dealer.keep_validity), \
+    .dealer_is_descriptor(u_bench.dut.u_dealer.is_descriptor), \
+    .dealer_split_busy(u_bench.dut.u_dealer.split_busy), \
+    .dealer_split_near(u_bench.dut.u_dealer.split_near), \
+    .dealer_split_deal(u_bench.dut.u_dealer.split_deal), \
+    .dealer_lane(u_bench.dut.u_dealer.lane), \
+    .dealer_lane_ready(u_bench.dut.u_dealer.lane_ready), \
+    .cycle(cycle), \
+    .edge_codes(edge_codes[n]), \
+    .edge_error(edge_error[n]) \
+  );
+
+  `NLF_LANE_IDLE(0)
+  `NLF_LANE_IDLE(1)
+  `NLF_LANE_IDLE(2)
+  `NLF_LANE_IDLE(3)
+
+`undef NLF_LANE_IDLE
+
+  // the slots of each edge, held for the falling edge that follows
+  logic [3:0][39:0] taken_codes;
+  logic             checking = 1'b0;
+
+  always @(posedge clk) begin
+    taken_codes <= edge_codes;
+    checking <= u_bench.phase == PHASE_RUNNING;
+    if (checking && edge_error != 4'b0)
+      stop($sformatf("lanes %b: slots %h disagree with their causes, or a record was not dealt or came faster than the front end allows",
+                     edge_error, edge_codes));
+  end
+
+  longint counts[LANES][CAUSES];
+  longint last_busy_cycles = 0;
+  bit     was_measuring = 1'b0;
+
+  // what the distributor does at each edge, and the rows on the validity links
+  localparam int DEALER_STATES = 10;
+  localparam string DEALER_NAMES[DEALER_STATES] = '{"dealing", "no_beat", "credit_lane0", "credit_lane1",
+                                                   "credit_lane2", "credit_lane3", "validity", "tags",
+                                                   "split_wait", "other"};
+
+  int     dealer_state;
+  int     taken_dealer_state;
+  logic   validity_row;
+  longint dealer_counts[DEALER_STATES];
+  longint validity_rows;
+
+  always_comb begin
+    if (u_bench.dut.u_dealer.split_busy && !u_bench.dut.u_dealer.split_near) dealer_state = 8;
+    else if (u_bench.dut.u_dealer.split_busy && !u_bench.dut.u_dealer.split_deal)
+      dealer_state = 2 + int'(u_bench.dut.u_dealer.lane);
+    else if (u_bench.dut.u_dealer.split_deal || u_bench.dut.u_dealer.beat_take) dealer_state = 0;
+    else if (!u_bench.dut.u_dealer.beat_valid) dealer_state = 1;
+    else if (u_bench.dut.u_dealer.keep_offsets) dealer_state = 2 + int'(u_bench.dut.u_dealer.lane);
+    else if (u_bench.dut.u_dealer.keep_validity) dealer_state = 6;
+    else if (u_bench.dut.u_dealer.is_descriptor) dealer_state = 7;
+    else dealer_state = 9;
+  end
+
+  always @(posedge clk) begin
+    taken_dealer_state <= dealer_state;
+    validity_row <= u_bench.dut.dist_vld_valid[0];
+  end
+
+  function automatic void stop(input string reason);
+    $display("BENCH FAIL %s: idle monitor: %s (time %0t)", u_bench.test_name, reason, $time);
+    $error("%s", reason);
+    $finish;
+  endfunction
+
+  function automatic void report();
+    longint children = 0;
+    longint cycles = u_bench.busy_cycles;
+    for (int lane = 0; lane < LANES; lane++) begin
+      string  line = "";
+      longint idle = 0;
+      for (int cause = 1; cause < CAUSES; cause++) begin
+        idle += counts[lane][cause];
+        if (counts[lane][cause] != 0) line = {line, $sformatf(" %s %0d", cause_name(cause), counts[lane][cause])};
+      end
+      children += counts[lane][CHILD];
+      if (counts[lane][CHILD] + idle != 8 * cycles)
+        stop($sformatf("lane %0d has %0d slots over %0d cycles", lane, counts[lane][CHILD] + idle, cycles));
+      $display("IDLE lane %0d cycles %0d children %0d idle %0d:%s", lane, cycles, counts[lane][CHILD], idle, line);
+    end
+    if (children != u_bench.busy_indices)
+      stop($sformatf("%0d children counted against the figure's %0d", children, u_bench.busy_indices));
+    $display("IDLE total cycles %0d children %0d idle %0d", cycles, children, 32 * cycles - children);
+    begin
+      string line = "";
+      for (int state = 0; state < DEALER_STATES; state++)
+        if (dealer_counts[state] != 0) line = {line, $sformatf(" %s %0d", DEALER_NAMES[state], dealer_counts[state])};
+      $display("IDLE distributor cycles %0d:%s validity_rows %0d", cycles, line, validity_rows);
+    end
+  endfunction
+
+  // the testbench counts an edge in its figure by raising busy_cycles at that edge
+  always @(negedge clk) begin
+    longint busy_cycles;
+    busy_cycles = u_bench.busy_cycles;
+    if (u_bench.measuring && !was_measuring) begin
+      foreach (counts[lane, cause]) counts[lane][cause] = 0;
+      foreach (dealer_counts[state]) dealer_counts[state] = 0;
+      validity_rows = 0;
+      last_busy_cycles = busy_cycles;
+    end
+    if (busy_cycles == last_busy_cycles + 1) begin
+      for (int lane = 0; lane < LANES; lane++)
+        for (int slot = 0; slot < 8; slot++)
+          counts[lane][int'(taken_codes[lane][5*slot +: 5])]++;
+      dealer_counts[taken_dealer_state]++;
+      validity_rows += longint'(validity_row);
+    end else if (busy_cycles != last_busy_cycles && was_measuring) begin
+      stop($sformatf("busy_cycles moved from %0d to %0d in one edge", last_busy_cycles, busy_cycles));
+    end
+    last_busy_cycles = busy_cycles;
+    if (!u_bench.measuring && was_measuring) report();
+    was_measuring = u_bench.measuring;
+  end
+
+endmodule
