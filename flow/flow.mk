@@ -141,7 +141,7 @@ pictures: $(LANE)/6_place.odb $(TOP)/6_place.odb
 # the routed layouts, whose top picture is doc/layout_top.png
 .PHONY: pictures-final
 pictures-final: $(LANE)/final.def $(TOP)/final.def
-	$(call picture,nlf_lane,final,0.08)
+	$(call picture,nlf_lane,final,0.15)
 	$(call picture,nlf_top,final,0.3)
 
 # floorplan and scan targets of the placed levels

@@ -13,6 +13,7 @@ set view {
   gui::set_display_controls "Misc/Instances/*" visible false
   gui::set_display_controls "Misc/Instances/Names" visible true
   gui::set_display_controls "Misc/Scale bar" visible true
+  gui::set_display_controls "Misc/Detailed view" visible true
   save_image -resolution $::env(RESOLUTION) $::env(IMAGE)
 }
 gui::show $view false
