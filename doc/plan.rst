@@ -229,7 +229,7 @@ Inside a lane, the four SRAMs stand in three columns at the outer edge (two 256x
 buffers at their inputs. The logic lies between the SRAMs and the spine edge. Every lane signal pin is on the spine edge
 on M4. The output, distribution, progress and error pins (545) take the 70 um nearest the channel, which every
 orientation maps into the band, one every 0.128 um, with the outputs spread evenly among the others. The reset, ring and
-scan pins (45) take the last 20 um at the far end. The lane's ``clk`` pin sits at the middle of its channel edge.
+scan pins (44) take the last 20 um at the far end. The lane's ``clk`` pin sits at the middle of its channel edge.
 
 The input pins spread along the whole west edge on M6, and the output pins along the whole east edge on M6, each on a
 track that the supply stacks leave free. The west lanes' outputs cross the spine, and every lane's outputs then run
@@ -288,7 +288,7 @@ Sizes
      - about 70 of the lane's 128 um
    * - Lane pins
      - window link 131, validity link 67, progress 23, output 282, errors 44, ring 36, scan 5, clocks and resets 4
-     - 545 on the 70 um nearest the channel (one every 0.128 um) and 45 on the last 20 um, on M4
+     - 545 on the 70 um nearest the channel (one every 0.128 um) and 44 on the last 20 um, on M4
    * - Top west pins
      - 512 data, 8 user, valid, ready, last
      - 523 on 239 um of M6

@@ -12,7 +12,7 @@ Fix
 ``flow/lane_floorplan.tcl`` sizes the core for the final layout: the synthesized area with scan, grown
 by the ratio of lane run 5, plus SRAMs and taps, at 52%, with the lane about 1.11 times as wide as it is
 tall. ``flow/lane_pins.tcl`` puts the 545 output, distribution, progress and error pins on the 70 um of
-the spine edge nearest the channel and the 45 reset, ring and scan pins on its last 20 um.
+the spine edge nearest the channel and the 44 reset, ring and scan pins on its last 20 um.
 
 .. list-table::
    :header-rows: 1

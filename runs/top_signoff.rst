@@ -81,3 +81,78 @@ Denser M8 pairs over the lanes, or more cuts in each stack, are the next step.
    FAIL  lvs          6 of 7 items passed, 1067 s
            fail shorts: 7 shorts: _00294_ to net11485, _08878_ to _11012_, _08946_ to net11679, ...
    PASS  slack        36 of 36 items passed, 1146 s
+
+Top sign-off 4 (route 13)
+-------------------------
+
+The whole sign-off of top route 13 ran with ``--record`` on commit 1b485f3 (with the pending rows of that commit)
+and wrote the top's first row into ``runs/signoff.csv``. The routing, LVS and IR checks that failed in sign-off 3
+pass: the router's checker finds no marker, no short or open is traced, and the drop is 1.80% against the top's 2.0%
+share. The deck's V0.M1.AUX.3 and V4.S.1-2-3 markers are gone, since the router no longer patches M1 at cell pins and
+the files' pins have their own channels. The supply stacks still break M6.W.2 (605 markers, from 563) and V7.M7.EN.1
+(143, from 113), as the grid is unchanged and the die is larger.
+The drc and record checks also fail on the pending rows of V0.M1.AUX.3, V4.S.1-2-3 and the record, which nothing
+fails under any more; those rows were removed after the run.
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 47 s
+   PASS  size         2 of 2 items passed, 52 s
+   PASS  structure    6 of 6 items passed, 59 s
+   PASS  grid         7 of 7 items passed, 79 s
+   PASS  design       14 of 14 items passed, 90 s
+   PASS  equiv        6 of 6 items passed, 539 s
+   PASS  crossings    5 of 5 items passed, 577 s
+   PASS  bench        16 of 16 items passed, 673 s
+   PASS  coverage     3 of 3 items passed, 708 s
+   PASS  routing      6 of 6 items passed, 731 s
+   PASS  parasitics   3 of 3 items passed, 796 s
+   PASS  electrical   13 of 13 items passed, 796 s
+   PASS  slack        36 of 36 items passed, 799 s
+   PASS  corners      11 of 11 items passed, 799 s
+   PASS  macros       15 of 15 items passed, 851 s
+   PASS  lvs          7 of 7 items passed, 896 s
+   PASS  rtl          6 of 6 items passed, 926 s
+   PASS  power        4 of 4 items passed, 1056 s
+   PASS  ir           2 of 2 items passed, 1250 s
+   PASS  exceptions   3 of 3 items passed, 1563 s
+   PASS  constrained  19 of 19 items passed, 1563 s
+   PASS  clocks       16 of 16 items passed, 1564 s
+   PASS  sdc          21 of 21 items passed, 1566 s
+   PASS  gatesim      24 of 24 items passed, 1639 s
+   PASS  mutants      2 of 2 items passed, 2206 s
+   FAIL  drc          3 of 7 items passed, 3209 s
+   PASS  levels       1 of 1 items passed, 0 s
+   OPEN  goals        2 of 3 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   FAIL  record       0 of 1 items passed, 0 s
+   SIGNOFF FAIL nlf_top (not signed off): 27 passed; failed: drc, record; open: goals; not applicable: frozen, antenna, rebuilt, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Sign-off 3 (route 12)
+     - Sign-off 4 (route 13)
+   * - Setup WNS at SS
+     - met (estimate)
+     - +57.2 ps (estimate)
+   * - Hold WNS at FF
+     - met
+     - +8.1 ps
+   * - Router markers, shorts
+     - 9, 7
+     - 0, 0
+   * - IR drop
+     - 1.80% VDD, 1.64% VSS
+     - 1.80% (worst rail)
+   * - Power
+     -
+     - 170.7 mW, 161.4 mW of it the lanes and SRAMs
+   * - DRC classes beyond a stock block's
+     - 4 (M6.W.2, V7.M7.EN.1, V0.M1.AUX.3, V4.S.1-2-3)
+     - 2 (M6.W.2, V7.M7.EN.1)

@@ -1,0 +1,749 @@
+Integration manual
+==================
+
+``nlf_top`` is placed in the chip as one hard block. It contains four instances of the hardened lane
+``nlf_lane`` at its corners, and the shared logic and nine SRAMs in the spine between them. The chip
+connects its signal pins on the block's edges, its supplies on the M8 and M9 mesh, and its clocks at two
+pins. The block's ports, stream format, registers and resets are specified in the Interface
+specification, and its structure in the Design plan.
+
+This manual describes the layout of release 1.0, which is top route 13 (commit 1b485f3) with lane run 6
+(commit 669ded3). Each table names the run its figures come from: top route 13 for the top, lane run 6
+for the lane, the flat timing of release 1.0 for both levels together, and the whole sign-off runs of
+those layouts (top sign-off 4, the lane's sign-off of run 6). Release 1.0's build from a clean checkout
+wrote the same final DEF files as top route 13 and lane run 6, and its hand-off and flat timing are those
+described here. The run records are in ``runs/``.
+
+Hand-off views
+--------------
+
+``make handoff`` gathers the views of both levels in ``build/handoff/`` and fails if any of them is
+missing. ``SHA256SUMS`` lists a checksum of every file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``nlf_top.odb``, ``nlf_lane.odb``
+     - Final databases
+   * - ``nlf_top.gds``
+     - Layout of the top with the four lanes merged
+   * - ``nlf_lane.gds``
+     - Layout of the lane
+   * - ``nlf_top.lef``, ``nlf_lane.lef``
+     - Abstracts: outline, pins and obstructions
+   * - ``nlf_top_SS.lib``, ``_TT.lib``, ``_FF.lib``, and the lane's
+     - Timing views at each corner, each written in a session with that corner alone, from the extracted
+       layout and the constraints without their driving cells
+   * - ``nlf_top.v``, ``nlf_lane.v``
+     - Final netlists
+   * - ``nlf_top.spef``, ``nlf_lane.spef``
+     - Parasitics of the final layouts, at the one extraction corner that the flow writes
+   * - ``nlf_top.func.sdc``, ``nlf_top.shift.sdc``, and the lane's
+     - Constraints of each mode
+   * - ``budgets/nlf_top.ports.csv``, ``budgets/nlf_lane.ports.csv``
+     - Port budgets by mode
+   * - ``budgets/nlf_top.clocks.csv``, ``budgets/nlf_lane.clocks.csv``
+     - The mean clock arrival that the budgets count from, at SS and FF
+   * - ``budgets/nlf_top.taps.csv``
+     - Arrival of ``clk`` at the four lane taps, at SS and FF
+
+The parasitics come from OpenROAD's extraction with the platform's rules, which hold a single corner.
+Every timing figure in this manual, and every view, uses the same parasitics at SS, TT and FF.
+
+The SRAMs and register files have no layout in the kit, so their cells in both GDS files are empty. The
+chip's GDS merge must supply them (``fakeram_256x128``, ``fakeram_256x64`` and ``fakeregfile_128x64``).
+
+The constraints in ``constraints/`` select their mode by the environment variable ``NLF_MODE`` (``func``
+when it is unset, or ``shift``), and leave out the driving cells of the inputs when ``NLF_NO_DRIVERS`` is
+set. The hand-off files of each mode have the mode written in. Both source the sign-off installation's
+``/opt/signoff/sdc.tcl``, whose ``at_mean_arrival`` sets each budget against the register nearest the
+mean clock arrival once the clock tree is propagated. Where that procedure is not available, each delay
+plus the mean arrival in ``budgets/`` gives the same budget against the clock's edge at the block's pin.
+
+Outline and lanes
+-----------------
+
+.. list-table:: Outline (top route 13, lane run 6)
+   :header-rows: 1
+
+   * - Item
+     - Size, um
+     - Place, um
+   * - Die (``nlf_top``)
+     - 314.928 x 238.986, 75,263.4 um2
+     - origin at the lower left corner
+   * - Lane (``nlf_lane``)
+     - 127.872 x 114.480, 14,638.8 um2
+     - at the four corners
+   * - Spine
+     - 59.184 wide, full height
+     - x 127.872 to 187.056
+   * - Channel between the north and south lanes
+     - 9.96 high, full width
+     - y 114.504 to 124.464
+   * - South row of five register files
+     - 33.6 high
+     - x 130.372 to 180.428, y 0 to 33.6
+   * - North row of three register files and the descriptor table
+     - 42.0 high
+     - x 130.372 to 184.556, y 196.848 to 238.848
+
+Each lane is turned so that its signal pin edge faces the spine and its clock pin faces the channel. The
+memories of the spine stand in rows at its two ends, out of the band in which the lanes' buses cross it.
+
+.. list-table:: Lanes (top route 13)
+   :header-rows: 1
+
+   * - Instance
+     - Corner
+     - Origin, um
+     - Orientation
+     - Edge facing the spine
+     - Edge facing the channel
+   * - ``u_lane0``
+     - north-west
+     - 0, 124.464
+     - R0
+     - east
+     - south
+   * - ``u_lane1``
+     - north-east
+     - 187.056, 124.464
+     - MY
+     - west
+     - south
+   * - ``u_lane2``
+     - south-west
+     - 0, 0.024
+     - MX
+     - east
+     - north
+   * - ``u_lane3``
+     - south-east
+     - 187.056, 0.024
+     - R180
+     - west
+     - north
+
+Pins
+----
+
+Every signal pin lies on the die's edge. Pins on M6 and M7 are 32 nm wide and reach 70 nm into the die,
+and pins on M5 are 24 nm wide and reach 84 nm in. Positions below are pin centres along the edge. The
+west and east pins stand only on M6 tracks that the supply stacks under the M8 straps leave free, so
+their pitch is uneven (0.320 or 0.384 um on the west edge, 0.128 or 0.192 um on the east edge) with a gap
+of about 2 um at each M8 strap.
+
+.. list-table:: Signal pins of ``nlf_top`` (top route 13)
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Ports, in order from the south or west end
+     - Pins
+     - Span, um
+   * - West
+     - M6
+     - ``s_axis_tdata[255:0]``, ``s_axis_tvalid``, ``s_axis_tready``, ``s_axis_tlast``,
+       ``s_axis_tuser[7:0]``, ``s_axis_tdata[511:256]``
+     - 523
+     - y 1.040 to 237.968
+   * - East, south half
+     - M6
+     - ``out2_*`` and ``out3_*`` bit by bit in turn: ``valid``, ``ready``, ``keep``, ``child_valid``,
+       ``window_end``, ``index``
+     - 564
+     - y 1.040 to 118.288
+   * - East, north half
+     - M6
+     - ``out0_*`` and ``out1_*`` in the same order
+     - 564
+     - y 120.528 to 237.968
+   * - North, over the spine
+     - M5
+     - ``ring_in_valid``, ``ring_in_data[15:0]``, ``ring_clk``, ``ring_rst_n``, ``ring_out_valid``,
+       ``ring_out_data[15:0]``, ``scan_en``, ``scan_in[5:0]``, ``scan_out[5:0]``
+     - 49
+     - x 128.892 to 186.012
+   * - South
+     - M7
+     - ``clk``
+     - 1
+     - x 157.520
+   * - South
+     - M5
+     - ``rst_n``
+     - 1
+     - x 159.468
+
+The lane's pins lie inside the block and are given here for the lane's own views. They all stand on the
+lane's spine-facing edge on M4, except ``clk`` on M5 at the middle of its channel-facing edge. In the lane's
+own frame (R0) that is the east and the south edge. The output, distribution, progress and error pins (545)
+take the 70 um of the east edge nearest the channel, with the outputs spread evenly among the others, and
+the reset, ring and scan pins (44) take its last 20 um at the north end. Every orientation of the top puts
+the first group into the band between the spine's rows of memories.
+
+.. list-table:: Signal pins of ``nlf_lane`` in its own frame (lane run 6)
+   :header-rows: 1
+
+   * - Ports
+     - Layer
+     - Span, um
+   * - ``out_valid``, ``out_keep``, ``out_child_valid``, ``out_window_end``, ``out_index``, spread among
+       the others
+     - M4
+     - y 1.020 to 69.852
+   * - ``dist_win_*``
+     - M4
+     - y 1.260 to 35.004
+   * - ``dist_vld_*``
+     - M4
+     - y 35.244 to 52.476
+   * - ``prog_*``, ``out_ready``
+     - M4
+     - y 52.764 to 58.572
+   * - ``err_*``
+     - M4
+     - y 58.860 to 69.996
+   * - ``rst_n``, ``ring_rst_n``, ``ring_clk``, ``ring_lane_id``, ``ring_in_*``, ``ring_out_*``
+     - M4
+     - y 93.516 to 111.132
+   * - ``scan_en``, ``scan_in[1:0]``, ``scan_out[1:0]``
+     - M4
+     - y 111.564 to 113.436
+   * - ``clk``
+     - M5
+     - x 63.948 on the south edge
+
+Supplies
+--------
+
+The top carries M1 and M2 rails and M5 straps in the spine and the channel, and a mesh of M8 and M9
+straps over the whole die. The mesh reaches each lane's M5 straps through via stacks from M5 to M8. No
+stack stands in the escape channels in front of the memories' pin edges, where the M5 straps are cut
+back. The supply pins are the mesh straps themselves.
+
+.. list-table:: Supply pins (top route 13, lane run 6)
+   :header-rows: 1
+
+   * - Level
+     - Net
+     - Layer
+     - Straps
+     - Width, um
+     - Centre of the first, um
+     - Pitch, um
+     - Extent
+   * - Top
+     - VDD
+     - M9, vertical
+     - 20
+     - 1.6
+     - x 7.2
+     - 16.0
+     - full height
+   * - Top
+     - VSS
+     - M9, vertical
+     - 20
+     - 1.6
+     - x 4.0
+     - 16.0
+     - full height
+   * - Top
+     - VDD
+     - M8, horizontal
+     - 15
+     - 1.6
+     - y 7.2
+     - 16.0
+     - full width
+   * - Top
+     - VSS
+     - M8, horizontal
+     - 15
+     - 1.6
+     - y 4.0
+     - 16.0
+     - full width
+   * - Lane
+     - VDD
+     - M5, vertical
+     - 43
+     - 0.12
+     - x 1.692
+     - 2.976
+     - full height
+   * - Lane
+     - VSS
+     - M5, vertical
+     - 43
+     - 0.12
+     - x 1.500
+     - 2.976
+     - full height
+
+The top's VSS pin also holds 15 M5 shapes of 0.120 x 0.024 um on the south edge, between x 132.384 and
+180.120 um, where the spine's VSS straps end. They are part of the same net as the mesh and need no
+connection of their own.
+
+The chip can feed the block from above through its M9 straps, or from the sides through the ends of the
+M8 straps at the east and west edges. The block's drop analysis took the 20 M9 straps of each net as ideal
+sources at 0.7 V.
+
+Routing and keep-out
+--------------------
+
+The top routes its signals on M2 to M7, reaching the cells' M1 pins by V1, and M8 and M9 carry its
+supply mesh. The lanes route on M1 to M5, and the top's buses cross them on M6 and M7. The top's abstract
+blocks every layer from M1 to M9 over the whole outline, so the chip routes nothing over the block and
+places no cell inside it. Signal pins are reached from outside the outline on their own layer: M6 on the
+west and east edges, M5 on the north edge, and M7 and M5 at the south centre.
+
+The ``clk`` pin stands on the first M7 track east of the die's centre line (x 157.464 um), at the foot of
+the block's H-tree trunk, and its route from the chip's tree should arrive on M7 from the south.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Pin
+     - Period in ``func``
+     - Period in ``shift``
+     - Tree in the block
+   * - ``clk``
+     - south centre, M7
+     - 1.0 ns
+     - 10 ns
+     - H-tree trunk north on M7 to the die centre, bar east and west on M6 along the channel, M7
+       stubs to the four lane taps, and a branch at the centre for the top's own registers
+   * - ``ring_clk``
+     - north, M5
+     - 10 ns, asynchronous to ``clk``
+     - 10 ns
+     - its own tree from the north edge to the top's ring registers and the four lanes' ring nodes
+
+The insertion delays below are from the flat timing of both levels, the lanes timed by their own
+netlists and parasitics. The insertion is the latest arrival at any register or SRAM clock pin.
+
+.. list-table:: Insertion of ``clk`` (flat timing of release 1.0)
+   :header-rows: 1
+
+   * - Corner
+     - Top registers, mean, ps
+     - Lane registers, mean, ps
+     - Insertion, ps
+     - Latest pin
+     - Skew over both levels, ps
+   * - SS
+     - 356.5 (348.4 to 369.5)
+     - 372.2 (364.7 to 379.0)
+     - 409.3
+     - ``u_lane3/u_tiles.u_child_tile.u_ram/clk``
+     - 60.9
+   * - FF
+     - 206.0 (200.5 to 213.4)
+     - 222.3 (215.9 to 229.0)
+     - 243.7
+     - ``u_lane3/u_queue.u_even.u_ram/clk``
+     - 43.2
+
+TT was not timed flat. At sign-off the top's registers are clocked at a mean of 338.2 ps at SS,
+249.6 ps at TT and 199.8 ps at FF (top sign-off 4, the lanes by their views).
+
+The specification's limit is 595 ps of insertion, and the neighbouring blocks are balanced to 595 ps. To
+clock the port registers of both sides together, the chip's tree delays ``clk`` at this block's pin by
+595 ps less the mean arrival at the block's port registers at that corner.
+
+.. list-table:: Lane taps of the H-tree (top route 13, final report)
+   :header-rows: 1
+
+   * - Corner
+     - ``u_lane0/clk``, ps
+     - ``u_lane1/clk``, ps
+     - ``u_lane2/clk``, ps
+     - ``u_lane3/clk``, ps
+     - Spread, ps
+   * - SS
+     - 144.3
+     - 145.5
+     - 144.3
+     - 145.6
+     - 1.3
+   * - FF
+     - 85.6
+     - 86.6
+     - 85.6
+     - 86.7
+     - 1.1
+
+Inside a lane, ``clk`` reaches the lane's registers at a mean of 214.4 ps at SS and 127.8 ps at FF after
+its pin (lane run 6).
+
+.. list-table:: ``ring_clk`` (flat timing of release 1.0)
+   :header-rows: 1
+
+   * - Corner
+     - Top ring registers, mean, ps
+     - Lane ring registers, mean, ps
+     - Insertion, ps
+     - Skew, ps
+   * - SS
+     - 203.9
+     - 201.0
+     - 205.8
+     - 6.8
+   * - FF
+     - 118.2
+     - 119.2
+     - 120.4
+     - 2.7
+
+Port budgets
+------------
+
+Every port budget is an external delay counted from the mean arrival of its clock at the level's
+registers, and the port registers lie within 8.2 ps (top) and 6.6 ps (lane) of that mean at SS
+(top sign-off 4, the sign-off of lane run 6). ``budgets/`` holds the budgets of both modes, taken from the
+constraints, and the mean arrivals, taken from the final layouts' reports.
+
+.. list-table:: Clock reference of the budgets (top route 13 and lane run 6, final reports)
+   :header-rows: 1
+
+   * - Level
+     - Clock
+     - Mean at SS, ps
+     - Mean at FF, ps
+     - Registers
+   * - Top
+     - ``clk``
+     - 330.5
+     - 192.0
+     - 8,447
+   * - Top
+     - ``ring_clk``
+     - 187.5
+     - 109.2
+     - 80
+   * - Lane
+     - ``clk``
+     - 214.4
+     - 127.8
+     - 4,838
+   * - Lane
+     - ``ring_clk``
+     - 54.8
+     - 31.3
+     - 69
+
+Each level's report times the other level by its views, so the top's means differ from the flat figures
+above by up to 26 ps (``clk`` at SS).
+
+.. list-table:: Port budgets of ``nlf_top`` in ``func``
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - External delay, ps (min, max)
+     - Registers behind the port
+   * - ``s_axis_tdata``, ``s_axis_tvalid``, ``s_axis_tlast``, ``s_axis_tuser``, in
+     - ``clk``
+     - 0, 400
+     - input register ``u_input``
+   * - ``s_axis_tready``, out
+     - ``clk``
+     - 0, 450
+     - ``u_input.s_axis_tready``
+   * - ``outN_index``, ``outN_keep``, ``outN_child_valid``, ``outN_window_end``, ``outN_valid``, out
+     - ``clk``
+     - 0, 450
+     - output register of lane N, ``u_laneN/u_back.u_out_packer``
+   * - ``outN_ready``, in
+     - ``clk``
+     - 0, 400
+     - load enable of lane N's output register, through its clock gate, and its skid register
+   * - ``ring_in_valid``, ``ring_in_data``, in
+     - ``ring_clk``
+     - 0, 4,000
+     - the top's ring node ``u_ring_node``
+   * - ``ring_out_valid``, ``ring_out_data``, out
+     - ``ring_clk``
+     - 0, 4,000
+     - lane 3's ring node ``u_lane3/u_ring_node``
+   * - ``scan_en``, in
+     - ``clk``
+     - 0, 200
+     - the scan enable of every scan flop and the test enable of every clock gate, at both levels
+   * - ``scan_in[4:0]``, ``scan_out[4:0]``
+     - ``clk``
+     - 0, 200
+     - the first and last register of chains 0 to 4
+   * - ``scan_in[5]``, ``scan_out[5]``
+     - ``ring_clk``
+     - 0, 200
+     - the first and last register of chain 5
+   * - ``rst_n``, ``ring_rst_n``, in
+     - ``clk``, ``ring_clk``
+     - at most 1,000 from the pin, hold not checked
+     - the synchronizers ``u_core_reset`` and ``u_ring_reset``
+
+In ``shift`` both clocks run at 10 ns, ``scan_en`` is held at 1, and every port keeps the external delays
+of ``func``. In ``func`` ``scan_en`` is held at 0.
+
+Every link between the levels is registered at both ends (Interface specification, section Lane
+partition). The lane's budgets give the top's side 600 ps of the cycle and the lane's side the rest, and
+leave the output stream 250 ps for its crossing of the spine and the east lane. They are the same in
+both modes and apply to each of the four lanes.
+
+.. list-table:: Port budgets of ``nlf_lane`` (both modes)
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - External delay, ps (min, max)
+   * - ``rst_n``, ``dist_win_*``, ``dist_vld_*``, ``scan_in[0]``, ``scan_en``, in
+     - ``clk``
+     - 20, 600
+   * - ``dist_win_credit``, ``dist_vld_credit``, ``prog_*``, ``err_*``, ``scan_out[0]``, out
+     - ``clk``
+     - 0, 600
+   * - ``out_ready``, in
+     - ``clk``
+     - 0, 650
+   * - ``out_valid``, ``out_keep``, ``out_child_valid``, ``out_window_end``, ``out_index``, out
+     - ``clk``
+     - 0, 700
+   * - ``ring_rst_n``, ``ring_in_*``, ``scan_in[1]``, in
+     - ``ring_clk``
+     - 0, 4,000
+   * - ``ring_out_*``, ``scan_out[1]``, out
+     - ``ring_clk``
+     - 0, 4,000
+   * - ``ring_lane_id``, in, tied in the top
+     - ``ring_clk``
+     - 20, 600
+
+.. list-table:: Timing at hand-off
+   :header-rows: 1
+
+   * - Check
+     - Setup WNS at SS, ps
+     - Hold WNS at FF, ps
+     - Run
+   * - Lane alone
+     - +35.8
+     - +11.0
+     - sign-off of lane run 6
+   * - Top with the lanes' views
+     - +57.2
+     - +8.1
+     - top sign-off 4
+   * - Flat, ``func``
+     - +48.2
+     - +9.3
+     - flat timing of release 1.0
+   * - Flat, ``shift``
+     - +87.4
+     - +9.3
+     - flat timing of release 1.0
+
+The flat timing clocks all 28,164 clock pins of registers, clock gates and SRAMs in both modes. In
+``shift`` the test enables of 163 clock gates, held at 1, are taken as don't-care, so that the timer
+passes the clock through the gates as they do in test.
+
+Resets
+------
+
+Both resets are active low and asynchronous at the pins. Each passes a two-flop synchronizer in its own
+clock domain and then a register for the top and one for each lane. The constraints bound each reset
+pin to 1 ns from the pin to its synchronizer and do not check its hold. The minimum lengths and the
+first accepted cycles below are specified in the Interface specification, section Clocks and resets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Domain
+     - Synchronizer
+     - Minimum length
+     - First accepted transfer after release
+   * - ``rst_n``
+     - ``clk``
+     - ``u_core_reset``
+     - 40 ``clk`` cycles
+     - ``s_axis_tready`` rises by ``clk`` edge 8
+   * - ``ring_rst_n``
+     - ``ring_clk``
+     - ``u_ring_reset``
+     - 4 ``ring_clk`` cycles
+     - a request at ``ring_in`` from ``ring_clk`` edge 5
+
+Scan
+----
+
+Every flop is on a scan chain, and each chain stays within one clock domain. ``scan_en`` is shared by
+all chains and also enables the clock gates in test. The lanes' core chains pass straight through the
+top's ports, and their ring chains join the top's ring flops in one chain. The top's own chain is
+stitched in the order of the clock tree's branches, so that neighbours in the chain hang on the same
+leaf or branch.
+
+.. list-table:: Scan chains (scan shift check of release 1.0 on the final netlists of both levels)
+   :header-rows: 1
+
+   * - Chain
+     - Ports
+     - Clock
+     - Flops
+     - Path
+   * - 0 to 3
+     - ``scan_in[N]``, ``scan_out[N]``
+     - ``clk``
+     - 4,838 each
+     - lane N's chain 0, from its ``scan_in[0]`` to its ``scan_out[0]``
+   * - 4
+     - ``scan_in[4]``, ``scan_out[4]``
+     - ``clk``
+     - 8,435
+     - the top's own flops, whose data leaves the chain inverted
+   * - 5
+     - ``scan_in[5]``, ``scan_out[5]``
+     - ``ring_clk``
+     - 352
+     - chain 1 of lanes 0, 1, 2 and 3 in turn (69 flops each), then the top's 76 ring flops
+
+Power
+-----
+
+The figures below are the sign-off's power on the workload run at TT, with the SRAM figures of the
+specification added to their views' own: 3 mW for each 256x128, 2 mW for each 256x64 and 1 mW for each
+128x64 register file. The top's drop analysis loads each lane's supply pins with the lane's whole power.
+
+.. list-table:: Power for the drop analysis
+   :header-rows: 1
+
+   * - Level
+     - Part
+     - Power, mW
+     - Run
+   * - Lane
+     - cells
+     - 4.7
+     - sign-off of lane run 6
+   * - Lane
+     - four SRAMs, 10 mW of it added
+     - 21.4
+     - sign-off of lane run 6
+   * - Lane
+     - total
+     - 26.1
+     - sign-off of lane run 6
+   * - Top
+     - its own cells
+     - 9.4
+     - top sign-off 4
+   * - Top
+     - eight register files at 6.5 mW and the descriptor table at 4.8 mW, 10 mW of it added
+     - 57.0
+     - top sign-off 4
+   * - Top
+     - four lanes at 26.1 mW
+     - 104.3
+     - top sign-off 4
+   * - Top
+     - total
+     - 170.7
+     - top sign-off 4
+
+The static drop limit of 2.5% per rail is shared between the levels, because their drops add. The
+lane's drop is measured from ideal supplies at its M5 pins, and the top's from ideal supplies at its
+M9 straps down to the lanes' pins.
+
+.. list-table:: Static drop
+   :header-rows: 1
+
+   * - Level
+     - Share
+     - VDD
+     - VSS
+     - Run
+   * - Lane
+     - 0.5%
+     - 0.18% (1.3 mV)
+     - 0.17% (1.2 mV)
+     - sign-off of lane run 6
+   * - Top
+     - 2.0%
+     - 1.66% (11.6 mV at ``u_fifo.g_slice[4].u_regfile.u_ram``, 176.248, 16.944 um)
+     - 1.80% (12.6 mV at ``u_lane2``, 99.172, 57.263 um)
+     - top sign-off 4
+   * - Sum
+     - 2.5%
+     - 1.85%
+     - 1.97%
+     -
+
+Both runs judged their level against these shares, and both passed. The sums add the worst drop of each
+level, wherever it lies, so they bound the drop at any cell.
+
+Estimates
+---------
+
+The SRAM and register-file views are typical only, so their timing carries a 10% derate and every figure
+that rests on them is an estimate. That covers the setup and hold slack of every path to or from an SRAM
+at either level and flat, the SRAM clock pins in the insertion (the latest pin is a lane SRAM's), the arcs
+through SRAMs in both levels' timing views, the SRAM power above, and with it both drop figures.
+
+Open items
+----------
+
+The block is not signed off. The lane gave SIGNOFF PASS on run 6. Top sign-off 4 gave SIGNOFF FAIL, with
+27 checks passed, the DRC and record checks failed and the throughput goal open. Its routing, LVS and IR
+checks pass. The top's GDS still breaks the deck's rules M6.W.2 and V7.M7.EN.1 at the supply stacks from
+M5 to M8, whose landing pieces under the 1.6 um M8 straps are too tall on M6 and leave V7 cuts without
+enclosure. The items below are the rows of ``signoff/pending``, each with the figure that the row gives
+and the result of top sign-off 4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure in ``signoff/pending``
+     - Top sign-off 4
+   * - Throughput
+     - 31,949 indices per 1,000 cycles against 32,000 on the bench workload. Of its 189 idle output
+       slots, 89 come from next windows dealt late (45 of them behind validity beats waiting for
+       broadcast room), 50 from beats closed by a second window end and the empty cycle after them, 34
+       from records completed in the closing cycle and 16 from child streaming.
+     - open, 31,949
+   * - DRC M6.W.2
+     - 563 M6 shapes over 640 nm tall (top sign-off 3)
+     - fails, 605 markers in the windows sampled
+   * - DRC V7.M7.EN.1
+     - 113 V7 cuts without 11 nm of M7 on two opposite sides (top sign-off 3)
+     - fails, 143 markers in the windows sampled
+   * - DRC V0.M1.AUX.3
+     - 3 cell pins, at (163.05, 95.98), (173.31, 46.30) and (177.20, 222.08) um (top sign-off 3)
+     - none, since the top's signal wires start at M2
+   * - DRC V4.S.1-2-3
+     - 2 V4 cut-spacing faults at the west register files' pins (top route 12)
+     - none, since top route 13 has no router faults
+   * - Sign-off record
+     - the top has no recorded sign-off row
+     - 18 figures written to ``runs/signoff.csv``
+
+The rows of V0.M1.AUX.3, V4.S.1-2-3 and the record no longer match a failure, and top sign-off 4 fails
+on each of them for that reason alone.
+
+These parts of the hand-off and of the project's own checks are incomplete:
+
+* The parasitics exist at one extraction corner only, so no RC corner was timed apart.
+* The SRAMs and register files have no layout in either GDS file.
+* The DRC deck ran on a sample of windows (154 of the top's 768 in top sign-off 4 and 36 of the lane's
+  156 in the sign-off of lane run 6), so the marker counts above cover that sample only.
+* The whole sign-off of release 1.0's build from a clean checkout is not recorded here. The sign-off
+  figures come from the runs named above, on the same layouts.
