@@ -1,5 +1,59 @@
+Release runs
+============
+
+Release 1.0
+-----------
+
+``make signoff THREADS=8 SIGNOFF_JOBS=6`` ran on a clean clone of commit 1b485f3, with ``build`` a link to an empty
+folder, from 15:59 to 17:54 UTC (1 hour 54 minutes on 15 cores, shared with the top's sign-off 4 and other runs). It
+built the lane from its RTL to GDS and its final views, the top to GDS, its views and the hand-off, ran the project's
+own checks on the final layouts and then the whole sign-off of the lane and of the top. Its final DEFs are identical
+to those of lane run 6 and top route 13 in the project's own build (the same SHA-256), so the figures of those runs
+stand for the release.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - lane and top to GDS, views and hand-off
+     - done; top 32,681 cells, 0 router markers, lane taps within 1.3 ps at SS
+   * - scan shift on the final netlists
+     - pass: both lane chains and all six top chains (chain 4: 8,435 flops)
+   * - four-state reset check, cell shares, floorplan check
+     - pass (lane utilization 52.09%, top hold buffers 1.21%, SLVT 0%)
+   * - bad inputs of the own checks
+     - each fails, as it must (scan shift, reset check, cell shares, flat timing without parasitics, clock figures,
+       unclocked clock pins, lane-tap spread)
+   * - flat timing, ``func``
+     - setup +48.2 ps at SS, hold +9.3 ps at FF, ``clk`` insertion 409.3 ps at SS (243.7 ps at FF), skew 60.9 ps
+   * - flat timing, ``shift``
+     - setup +87.4 ps at SS, hold +9.3 ps at FF, 0 of 28,164 clock pins without a clock
+   * - sign-off of ``nlf_lane``
+     - SIGNOFF PASS (28 passed)
+   * - sign-off of ``nlf_top``
+     - SIGNOFF FAIL: 26 passed; drc failed; goals and record open
+
+The top's drc check failed on the deck's M6.W.2 (605 markers) and V7.M7.EN.1 (143) rules at the supply stacks, and
+on two pending rows of that commit (V0.M1.AUX.3, V4.S.1-2-3) under which nothing fails any more; the rows were taken
+out after the run. Goals stayed open on the throughput figure (31,949) and record on its pending row, since the top's
+row in ``runs/signoff.csv`` was written by top sign-off 4 after this commit. Setup at the top's sign-off was +57.2 ps
+at SS and hold +8.1 ps at FF, and the drop 1.80%. The run exited with status 2.
+
+.. code-block:: text
+
+   SIGNOFF PASS nlf_lane: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   FAIL  drc          3 of 7 items passed, 3827 s
+   OPEN  goals        2 of 3 items passed, 0 s
+   OPEN  record       0 of 1 items passed, 0 s
+   SIGNOFF FAIL nlf_top (not signed off): 26 passed; failed: drc; open: goals, record; not applicable: lock, frozen, antenna, rebuilt, faults
+
+The clean clone has no specification lock beside it, so its lock check was not applicable; the project's own build
+compares it (top sign-off 4: lock passed). ``signoff run --release``, which allows nothing open, was not run at either
+level: the top has open items, and the lane's last whole run is recorded.
+
 Release run 1
-=============
+-------------
 
 ``make signoff THREADS=8 SIGNOFF_JOBS=4`` ran on a clean clone of commit a428449, with ``build`` a link
 to an empty folder, from 05:53 on the project's machine. It built the lane from its RTL to GDS and its
