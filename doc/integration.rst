@@ -705,39 +705,26 @@ The block is not signed off. The lane gave SIGNOFF PASS on run 6. Top sign-off 4
 27 checks passed, the DRC and record checks failed and the throughput goal open. Its routing, LVS and IR
 checks pass. The top's GDS still breaks the deck's rules M6.W.2 and V7.M7.EN.1 at the supply stacks from
 M5 to M8, whose landing pieces under the 1.6 um M8 straps are too tall on M6 and leave V7 cuts without
-enclosure. The items below are the rows of ``signoff/pending``, each with the figure that the row gives
-and the result of top sign-off 4.
+enclosure. The items still open are the rows of ``signoff/pending``:
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Figure in ``signoff/pending``
-     - Top sign-off 4
+     - Figure (top sign-off 4)
    * - Throughput
      - 31,949 indices per 1,000 cycles against 32,000 on the bench workload. Of its 189 idle output
        slots, 89 come from next windows dealt late (45 of them behind validity beats waiting for
        broadcast room), 50 from beats closed by a second window end and the empty cycle after them, 34
        from records completed in the closing cycle and 16 from child streaming.
-     - open, 31,949
    * - DRC M6.W.2
-     - 563 M6 shapes over 640 nm tall (top sign-off 3)
-     - fails, 605 markers in the windows sampled
+     - 605 M6 shapes over 640 nm tall, in the windows sampled
    * - DRC V7.M7.EN.1
-     - 113 V7 cuts without 11 nm of M7 on two opposite sides (top sign-off 3)
-     - fails, 143 markers in the windows sampled
-   * - DRC V0.M1.AUX.3
-     - 3 cell pins, at (163.05, 95.98), (173.31, 46.30) and (177.20, 222.08) um (top sign-off 3)
-     - none, since the top's signal wires start at M2
-   * - DRC V4.S.1-2-3
-     - 2 V4 cut-spacing faults at the west register files' pins (top route 12)
-     - none, since top route 13 has no router faults
-   * - Sign-off record
-     - the top has no recorded sign-off row
-     - 18 figures written to ``runs/signoff.csv``
+     - 143 V7 cuts without 11 nm of M7 on two opposite sides, in the windows sampled
 
-The rows of V0.M1.AUX.3, V4.S.1-2-3 and the record no longer match a failure, and top sign-off 4 fails
-on each of them for that reason alone.
+The V0.M1.AUX.3 and V4.S.1-2-3 markers of top sign-off 3 are gone, since the top's signal wires start at M2 and route
+13 has no router fault, and the top's sign-off row is recorded; those pending rows were removed after top sign-off 4,
+which failed its drc and record checks on them alone.
 
 These parts of the hand-off and of the project's own checks are incomplete:
 
@@ -745,5 +732,5 @@ These parts of the hand-off and of the project's own checks are incomplete:
 * The SRAMs and register files have no layout in either GDS file.
 * The DRC deck ran on a sample of windows (154 of the top's 768 in top sign-off 4 and 36 of the lane's
   156 in the sign-off of lane run 6), so the marker counts above cover that sample only.
-* The whole sign-off of release 1.0's build from a clean checkout is not recorded here. The sign-off
-  figures come from the runs named above, on the same layouts.
+* The figures above come from the project's own build. Release 1.0's whole sign-off from a clean checkout
+  (Release runs, in ``runs/release.rst``) gave the same verdicts on the same layouts.
