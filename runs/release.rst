@@ -49,8 +49,9 @@ at SS and hold +8.1 ps at FF, and the drop 1.80%. The run exited with status 2.
    SIGNOFF FAIL nlf_top (not signed off): 26 passed; failed: drc; open: goals, record; not applicable: lock, frozen, antenna, rebuilt, faults
 
 The clean clone has no specification lock beside it, so its lock check was not applicable; the project's own build
-compares it (top sign-off 4: lock passed). ``signoff run --release``, which allows nothing open, was not run at either
-level: the top has open items, and the lane's last whole run is recorded.
+compares it (top sign-off 4: lock passed). ``signoff run --release``, which allows nothing open, ran on the lane of the project's own build (the same layout,
+commit 2771f8e) and gave ``SIGNOFF PASS nlf_lane: 29 passed``, its record included. It was not run on the top, which
+has open items.
 
 Release run 1
 -------------
