@@ -144,6 +144,14 @@ pictures-final: $(LANE)/final.def $(TOP)/final.def
 	$(call picture,nlf_lane,final,0.15)
 	$(call picture,nlf_top,final,0.3)
 
+# static drop of the top's floorplan, each lane loaded at its own power (estimates for judging the grid)
+.PHONY: top-drop
+top-drop: $(TOP)/2_floorplan.odb flow/top_drop.tcl
+	@mkdir -p $(TOP)/reports/drop
+	env TECH_LEF=$(TECH_LEF) CELL_LEFS="$(nlf_top_LEFS)" DEF_IN=$(TOP)/2_floorplan.def REPORTS=$(TOP)/reports/drop \
+	  $(OPENROAD) -threads $(THREADS) flow/top_drop.tcl > $(TOP)/logs/drop.log 2>&1 || { tail -20 $(TOP)/logs/drop.log; exit 1; }
+	@grep -A5 '^drop' $(TOP)/logs/drop.log
+
 # floorplan and scan targets of the placed levels
 
 define check_floorplan

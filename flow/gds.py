@@ -57,6 +57,26 @@ def main():
     for cell in layout.each_cell():
         if cell.cell_index() != top.cell_index() and not cell.name.startswith("VIA"):
             cell.clear()
+
+    # A hardened block's GDS holds vias of its own DEF, which may share a name with one of this DEF's
+    # but not its shapes. The reader would add both into one cell, so this DEF's via is renamed first.
+    renamed = {}
+    for gds in args.gds:
+        scan = db.Layout()
+        scan.read(gds)
+        for cell in layout.each_cell():
+            other = scan.cell(cell.name)
+            if not cell.name.startswith("VIA") or other is None:
+                continue
+            for index in layout.layer_indexes():
+                other_index = scan.find_layer(layout.get_info(index))
+                theirs = db.Region(other.shapes(other_index)) if other_index is not None else db.Region()
+                if not (db.Region(cell.shapes(index)) ^ theirs).is_empty():
+                    renamed[cell.name] = f"{args.top}_{cell.name}"
+                    cell.name = renamed[cell.name]
+                    break
+    if renamed:
+        print(f"{len(renamed)} vias renamed after {args.top}: {', '.join(sorted(renamed))}")
     for gds in args.gds:
         layout.read(gds)
 
@@ -81,7 +101,7 @@ def main():
     with open(args.def_file) as text:
         used = set(re.findall(r"\)\s+([A-Za-z]\w*)", text.read())) - keywords
     for name in sorted(used):
-        if not result.has_cell(f"VIA_{name}"):
+        if not result.has_cell(renamed.get(f"VIA_{name}", f"VIA_{name}")):
             print(f"error: via {name} of the DEF is missing")
             errors += 1
 

@@ -40,7 +40,8 @@ set height [expr {2 * $lane_height + $channel}]
 # The ring and scan pins on the north edge are reached by vias on the last M4 and M6 tracks below the
 # edge, and a via's M5 enclosure reaches 27 nm above its track: at the lanes' own height the last M6
 # track stood 26 nm under the edge and the enclosure ended 1 nm outside the die. The die grows north by
-# the fewest nanometres that leave both tracks at least 30 nm under the edge.
+# the fewest nanometres that leave both tracks at least 30 nm under the edge, which the two pitches'
+# common period of 192 nm always holds.
 proc track_gap {height offset pitch} {
   set gap [expr {fmod($height - $offset, $pitch)}]
   expr {$gap < 0 ? $gap + $pitch : $gap}
@@ -49,8 +50,8 @@ set north_margin 0.0
 while {[track_gap [expr {$height + $north_margin}] 0.016 0.064] < 0.030 - 1e-6 ||
        [track_gap [expr {$height + $north_margin}] 0.012 0.048] < 0.030 - 1e-6} {
   set north_margin [expr {$north_margin + 0.001}]
-  if {$north_margin > 0.064} {
-    error "no north margin under 64 nm leaves the last tracks 30 nm under the edge"
+  if {$north_margin > 0.192} {
+    error "no north margin under 192 nm leaves the last tracks 30 nm under the edge"
   }
 }
 set height [expr {round(($height + $north_margin) * 1000) / 1000.0}]

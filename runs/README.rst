@@ -29,7 +29,8 @@ Top runs
 The top's runs are the rows of level top in ``runs.csv``: its clock tree stages in :doc:`top_clock_tree`,
 its routes in :doc:`top_route`, flat timing of both levels in :doc:`top_flat_timing`, its whole sign-off
 runs in :doc:`top_signoff`, and ``make signoff`` from a clean checkout in :doc:`release`. Route 13,
-on the revised floorplan, is recorded in :doc:`top_end_rows`, its scan order in :doc:`top_scan_order`, the lane's run
+on the revised floorplan, is recorded in :doc:`top_end_rows`, route 14 with the supply stacks redrawn to the deck's rules in
+:doc:`top_supply_stacks`, its scan order in :doc:`top_scan_order`, the lane's run
 6 in :doc:`lane_outline`, and the bench's throughput runs and idle-slot counts in :doc:`throughput`. A route's slack
 is that of its global route on the router's estimates, its overflow counts the gcell edges over the
 capacity that the layer adjustments leave, and its markers are the router's faults after detailed

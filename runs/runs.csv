@@ -23,3 +23,4 @@ top route 10,top,detailed route,+21.1,0.0,+7.8,108,790,5665.7,:doc:`top_route`
 top route 11,top,detailed route,+34.5,0.0,+9.7,80,18,5765.2,:doc:`top_route`
 top route 12,top,detailed route,+33.3,0.0,+7.8,74,9,5793.4,:doc:`top_route`
 top route 13,top,"GDS, whole sign-off",+58.5 (extracted),0.0,+8.6 (extracted),0,0,5355.1,:doc:`top_end_rows`
+top route 14,top,"GDS; sign-off drc, lvs, ir and routing",+53.0 (extracted),0.0,+9.3 (extracted),0,"0 (router), 0 (deck)",5332.9,:doc:`top_supply_stacks`
