@@ -268,6 +268,13 @@ eventually stops the others). ``outN_valid`` and the data stay stable while ``ou
 ``outN_valid`` may rise while ``outN_ready`` is 0, and ``outN_valid`` does not depend on ``outN_ready`` in the same
 cycle.
 
+Beats after two window ends
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+While ``outN_ready`` is 1, a beat that ends two windows is followed by the lane's next beat in the next cycle when the
+first of the two windows had slots in at least seven beats and the lane's next window was dealt, with the validity
+beats that it needs, at least 64 cycles before.
+
 Register ring
 -------------
 

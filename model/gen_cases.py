@@ -237,6 +237,35 @@ def fixed_lengths(case, parents, children=60000):
     case.end()
 
 
+def spread(rng, total, parents):
+    """Random list lengths that add up to total."""
+    cuts = sorted(rng.randint(0, total) for _ in range(parents - 1))
+    return [high - low for low, high in zip([0] + cuts, cuts + [total])]
+
+
+def two_end_pairs(case, pairs):
+    """Gives each lane long windows, each followed by a short one that ends in the long one's last beat,
+    all dealt while the outputs are held."""
+    rng = case.rng
+    lengths = []
+    for _ in range(pairs):
+        tails = [rng.randint(1, 7) for _ in range(LANES)]
+        for tail in tails:
+            lengths += spread(rng, 8 * rng.randint(6, 8) + tail, 16 if lengths else 15)
+        for tail in tails:
+            lengths += spread(rng, rng.randint(0, 8 - tail), 16)
+    offsets = offsets_from_lengths(rng.randrange(0, 100), lengths)
+    spec = ChunkSpec(offsets[-1] + 5, case.next_base, rng.randrange(256), offsets,
+                     parent_bits=random_bits(rng, len(lengths)), child_bits=random_bits(rng, offsets[-1] - offsets[0]))
+    case.next_base = (case.next_base + len(lengths)) & 0xFFFFFFFF
+    for lane in range(LANES):
+        case.stall(lane, 600)
+    case.chunk(spec)
+    case.emit("T", 1)
+    case.drain()
+    case.emit("T", 0)
+
+
 def latency(case):
     rng = case.rng
     start_up(case)
@@ -249,6 +278,9 @@ def latency(case):
         case.random_chunk(parents, uniform(rng, 0, 6), start=start, all_ones=number % 4 == 1)
         case.drain(40)
     case.latency_figure(True)
+
+    case.latency_bound(0)
+    two_end_pairs(case, 8)
     case.check_registers()
     case.end()
 

@@ -270,7 +270,7 @@ module nlf_idle_monitor
     .compare_hold(u_bench.dut.u_lane``n.u_back.u_expand.compare_hold), \
     .encode_hold(u_bench.dut.u_lane``n.u_back.u_expand.encode_hold), \
     .encode_valid(u_bench.dut.u_lane``n.u_back.u_expand.encode_valid), \
-    .win_valid(u_bench.dut.u_lane``n.u_back.u_expand.win_valid), \
+    .win_valid(u_bench.dut.u_lane``n.u_back.u_expand.record_valid), \
     .record_take(u_bench.dut.u_lane``n.u_back.u_expand.record_take), \
     .beat_taken(u_bench.dut.u_lane``n.u_back.u_intersect.beat_taken), \
     .skid_full(u_bench.dut.u_lane``n.u_back.u_out_packer.skid_full), \

@@ -69,6 +69,7 @@ module nlf_expand (
   reg  [15:0]  waiting_parent_valid;
   reg          waiting_empty;
 
+  reg          record_copied;
   reg          compare_valid;
   reg          encode_valid;
 
@@ -77,24 +78,41 @@ module nlf_expand (
   wire compare_hold = compare_valid & encode_hold;
   wire step = active_valid & ~compare_hold;
 
+  // next window, which is the record itself while none waits, so that a record completed in the
+  // cycle the active window closes still fills the rest of that beat
+  wire         record_empty = win_total == 12'd0;
+  wire [11:0]  record_slots = {win_total[11:1], win_total[0] | record_empty};
+  wire [11:0]  record_excess = record_slots - 12'd8;
+  wire         record_valid = win_valid & ~record_copied;
+  wire         next_valid = waiting_valid | record_valid;
+  wire [11:0]  next_excess = waiting_valid ? waiting_excess : record_excess;
+  wire [179:0] next_ends = waiting_valid ? waiting_ends : win_ends;
+  wire [31:0]  next_index = waiting_valid ? waiting_index : win_index;
+  wire [15:0]  next_parent_valid = waiting_valid ? waiting_parent_valid : win_parent_valid;
+  wire         next_empty = waiting_valid ? waiting_empty : record_empty;
+
   // allocation loop
   wire        active_closes = active_remaining <= 12'd8;
-  wire [12:0] waiting_left = {waiting_excess[11], waiting_excess} + {9'd0, active_remaining[3:0]};
-  wire        waiting_closes = waiting_left[12] | (waiting_left == 13'd0);
-  wire        second_used = active_closes & waiting_valid & ~active_remaining[3];
-  wire        second_closes = second_used & waiting_closes;
+  wire [12:0] next_left = {next_excess[11], next_excess} + {9'd0, active_remaining[3:0]};
+  wire        next_closes = next_left[12] | (next_left == 13'd0);
+  wire        second_used = active_closes & next_valid & ~active_remaining[3];
+  wire        second_closes = second_used & next_closes;
   wire [3:0]  first_count = active_closes ? active_remaining[3:0] : 4'd8;
-  wire [3:0]  used_count = second_closes ? {~waiting_left[3], waiting_left[2:0]} : (second_used ? 4'd8 : first_count);
+  wire [3:0]  used_count = second_closes ? {~next_left[3], next_left[2:0]} : (second_used ? 4'd8 : first_count);
 
   // record routing
-  wire        record_empty = win_total == 12'd0;
-  wire [11:0] record_slots = {win_total[11:1], win_total[0] | record_empty};
+  // a record held back by a beat that closes both windows is copied into the active window in that
+  // cycle and taken a cycle later. the reader keeps it unchanged while win_ready is low, so win_ready
+  // can stay independent of beat_taken.
   wire        record_take = win_valid & ~waiting_valid;
+  wire        record_new = record_valid & ~waiting_valid;
   wire        active_done = step & active_closes;
-  wire        waiting_moves = active_done & waiting_valid & ~waiting_closes;
-  wire        record_to_active = record_take & (~active_valid | active_done);
-  wire        record_to_waiting = record_take & ~record_to_active;
-  wire        active_load = record_to_active | waiting_moves;
+  wire        waiting_continues = waiting_valid & ~next_closes;
+  wire        next_moves = active_done & next_valid & ~next_closes;
+  wire        record_copy = active_done & waiting_valid & second_closes & win_valid;
+  wire        record_to_active = (record_new & ~active_valid) | record_copy;
+  wire        record_to_waiting = record_new & active_valid & ~active_done;
+  wire        active_load = record_to_active | next_moves;
 
   assign win_ready = ~waiting_valid;
 
@@ -102,17 +120,19 @@ module nlf_expand (
     if (!rst_n) begin
       active_valid <= 1'b0;
       waiting_valid <= 1'b0;
+      record_copied <= 1'b0;
       active_position <= 12'd0;
       active_remaining <= 12'd0;
     end else begin
       active_valid <= (active_valid & ~active_done) | active_load;
       waiting_valid <= (waiting_valid & ~active_done) | record_to_waiting;
+      record_copied <= record_copy;
       if (record_to_active) begin
         active_position <= 12'd0;
         active_remaining <= record_slots;
-      end else if (waiting_moves) begin
+      end else if (next_moves) begin
         active_position <= {8'd0, 4'd8 - active_remaining[3:0]};
-        active_remaining <= waiting_left[11:0];
+        active_remaining <= next_left[11:0];
       end else if (step) begin
         active_position <= active_position + 12'd8;
         active_remaining <= active_remaining - 12'd8;
@@ -138,14 +158,14 @@ module nlf_expand (
   );
 
   always @(posedge active_clk) begin
-    active_ends <= waiting_valid ? waiting_ends : win_ends;
-    active_index <= waiting_valid ? waiting_index : win_index;
-    active_parent_valid <= waiting_valid ? waiting_parent_valid : win_parent_valid;
-    active_empty <= waiting_valid ? waiting_empty : record_empty;
+    active_ends <= waiting_continues ? waiting_ends : win_ends;
+    active_index <= waiting_continues ? waiting_index : win_index;
+    active_parent_valid <= waiting_continues ? waiting_parent_valid : win_parent_valid;
+    active_empty <= waiting_continues ? waiting_empty : record_empty;
   end
 
   always @(posedge waiting_clk) begin
-    waiting_excess <= record_slots - 12'd8;
+    waiting_excess <= record_excess;
     waiting_ends <= win_ends;
     waiting_index <= win_index;
     waiting_parent_valid <= win_parent_valid;
@@ -173,7 +193,7 @@ module nlf_expand (
 
   wire [7:0] first_last = first_mask & ~{1'b0, first_mask[7:1]};
   wire [7:0] used_last = used_mask & ~{1'b0, used_mask[7:1]};
-  wire [7:0] keep = (first_mask & {SLOTS{~active_empty}}) | (used_mask & ~first_mask & {SLOTS{~waiting_empty}});
+  wire [7:0] keep = (first_mask & {SLOTS{~active_empty}}) | (used_mask & ~first_mask & {SLOTS{~next_empty}});
   wire [7:0] window_end = (first_last & {SLOTS{active_closes}}) | (used_last & {SLOTS{second_closes}});
   wire [1:0] ends = {1'b0, active_closes} + {1'b0, second_closes};
 
@@ -184,12 +204,12 @@ module nlf_expand (
     for (bound = 0; bound < BOUNDS; bound = bound + 1) begin : g_bound
       wire [12:0] distance = {1'b0, active_ends[12*bound +: 12]} - {1'b0, active_position};
       wire        distance_near = distance[12:3] == 10'd0;
-      wire        waiting_near = waiting_ends[12*bound+3 +: 9] == 9'd0;
-      wire [3:0]  waiting_shift = {1'b0, waiting_ends[12*bound +: 3]} + first_count;
+      wire        next_near = next_ends[12*bound+3 +: 9] == 9'd0;
+      wire [3:0]  next_shift = {1'b0, next_ends[12*bound +: 3]} + first_count;
       for (slot = 0; slot < SLOTS; slot = slot + 1) begin : g_slot
         localparam [3:0] SLOT = slot;
         wire first_ended = distance[12] | (distance_near & ({1'b0, distance[2:0]} <= SLOT));
-        wire second_ended = waiting_near & (waiting_shift <= SLOT);
+        wire second_ended = next_near & (next_shift <= SLOT);
         assign ended[BOUNDS*slot+bound] = first_mask[slot] ? first_ended : second_ended;
       end
     end
@@ -230,9 +250,9 @@ module nlf_expand (
     compare_keep <= keep;
     compare_window_end <= window_end;
     compare_first_index <= active_index;
-    compare_second_index <= waiting_index;
+    compare_second_index <= next_index;
     compare_first_parent_valid <= active_parent_valid;
-    compare_second_parent_valid <= waiting_parent_valid;
+    compare_second_parent_valid <= next_parent_valid;
     compare_skip <= active_empty;
     compare_ends <= ends;
   end
