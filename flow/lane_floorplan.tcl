@@ -41,13 +41,16 @@ set tap_master [$db findMaster TAPCELL_ASAP7_75t_R]
 set tap_area [expr {[$tap_master getWidth] * [$tap_master getHeight] / double($dbu * $dbu)}]
 set final_area [expr {$cell_area * $growth + $sram_area}]
 
-# taps are counted as an endcap pair a row and one tap every two tap distances in alternate rows
-set rows [expr {round(sqrt($final_area / $utilization / $aspect) / $row_height)}]
+# Rows come in multiples of eight, so that the height is also a multiple of the M4 pitch and a mirrored
+# lane's pins stay on the top's tracks: at 425 rows the top's macro placement moved the lanes by up to
+# 42 nm to reach its tracks, and the north lanes out of the core.
+set rows [expr {8 * round(sqrt($final_area / $utilization / $aspect) / $row_height / 8)}]
 set height [expr {$rows * $row_height}]
 if {$height < 84.0 + 2 * 12.0} {
   error "a lane height of $height um leaves no pin escape around the SRAM columns"
 }
 set width [expr {$final_area / $utilization / $height}]
+# taps are counted as an endcap pair a row and one tap every two tap distances in alternate rows
 set taps [expr {$rows * (2 + $width / (4 * $tap_distance))}]
 set width [expr {($final_area + $taps * $tap_area) / $utilization / $height}]
 

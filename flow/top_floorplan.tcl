@@ -58,8 +58,7 @@ set height [expr {round(($height + $north_margin) * 1000) / 1000.0}]
 
 # The spine's width is set by its end rows: five register files at the south end, and three with the
 # descriptor table at the north end. Each pin edge faces an escape channel of at least 4 um, and each
-# row stands 2.5 um clear of the lanes' edges, where the lanes' reset, ring and scan pins sit. The spine
-# is never narrower than the top's cells, port buffers and SRAMs at 60%.
+# row stands 2.5 um clear of the lanes' edges, where the lanes' reset, ring and scan pins sit.
 set regfile_width 8.36
 set regfile_height 33.6
 set table_width 16.72
@@ -68,7 +67,11 @@ set escape 4.0
 set lane_gap 2.5
 set south_row [expr {2 * $lane_gap + 5 * $regfile_width + 3 * $escape}]
 set north_row [expr {2 * $lane_gap + 3 * $regfile_width + $table_width + 2 * $escape}]
-set spine [expr {max($south_row, $north_row, ($cell_area + $port_area + $sram_area) / 0.60 / $height)}]
+# The top's final cells are its synthesized cells with scan, grown by what the clock tree, repair and
+# hold buffers added in top route 14 (5,332.9 um2 from 4,743.5 um2), and the spine holds them, the port
+# buffers and the SRAMs at 60% at most. A top 10% larger in the same spine overflowed at global route.
+set growth [expr {5332.9 / 4743.5}]
+set spine [expr {max($south_row, $north_row, ($cell_area * $growth + $port_area + $sram_area) / 0.60 / $height)}]
 set spine [expr {ceil($spine / 0.432) * 0.432}]
 set width [expr {2 * $lane_width + $spine}]
 set spine_west $lane_width
@@ -110,8 +113,13 @@ if {[llength $tables] != 1} {
 }
 set table [get_full_name [lindex $tables 0]]
 
-set south_escape [expr {($spine - 2 * $lane_gap - 5 * $regfile_width) / 3}]
-set north_escape [expr {($spine - 2 * $lane_gap - 3 * $regfile_width - $table_width) / 2}]
+# Where the cells widen the spine beyond its end rows, the rows keep their own width in the middle of the
+# spine and the lane gaps take the rest: escape channels wider than the rows need would hold row pieces
+# that no strap reaches once the channels are cleared.
+set row_width [expr {ceil(max($south_row, $north_row) / 0.432) * 0.432}]
+set row_west [expr {$spine_west + ($spine - $row_width) / 2 + $lane_gap}]
+set south_escape [expr {($row_width - 2 * $lane_gap - 5 * $regfile_width) / 3}]
+set north_escape [expr {($row_width - 2 * $lane_gap - 3 * $regfile_width - $table_width) / 2}]
 proc on_row {y} {
   upvar #0 row_height row_height
   expr {floor($y / $row_height + 1e-6) * $row_height}
@@ -121,12 +129,12 @@ set north_file_y [on_row [expr {$height - $regfile_height}]]
 set north_table_y [on_row [expr {$height - $table_height}]]
 
 set places {}
-set x [expr {$spine_west + $lane_gap}]
+set x $row_west
 foreach orientation {MY R0 MY R0 MY} {
   lappend places [list $x $south_y $orientation]
   set x [expr {$x + $regfile_width + ($orientation eq "MY" ? $south_escape : 0.0)}]
 }
-set x [expr {$spine_west + $lane_gap}]
+set x $row_west
 foreach orientation {MY R0 MY} {
   lappend places [list $x $north_file_y $orientation]
   set x [expr {$x + $regfile_width + ($orientation eq "MY" ? $north_escape : 0.0)}]
