@@ -71,17 +71,17 @@ $(TOP)/reports/final.txt: $(TOP)/final.spef flow/top_final_report.tcl $(top_stag
 	  CLOCK_TREE_BUILT=1 TAP_SPREAD_LIMIT=$(TAP_SPREAD_LIMIT))
 	cat $@
 
-# The lane-tap spread must stop the final report against a limit of 1 ps on the same final top. That run
-# writes reports/final_taps_bad_failed.txt beside the real report.
+# The lane-tap spread must stop the final report against a limit of 0 ps on the same final top, since route
+# 15's taps lie within 1 ps. That run writes reports/final_taps_bad_failed.txt beside the real report.
 .PHONY: tap-spread-bad
 tap-spread-bad: $(TOP)/final.odb $(TOP)/final.spef
 	@mkdir -p $(TOP)/logs
 	@if env DESIGN=nlf_top STAGE_DIR=$(TOP) SDC=constraints/nlf_top.sdc CELL_LEFS="$(nlf_top_LEFS)" TOP_LAYER=$(nlf_top_TOP_LAYER) \
 	  ROUTER_SETTINGS=$(nlf_top_ROUTER_SETTINGS) DB_IN=$(TOP)/final.odb SPEF_IN=$(TOP)/final.spef $(top_corners) CLOCK_TREE_BUILT=1 \
-	  TAP_SPREAD_LIMIT=1 REPORT_STAGE=final_taps_bad $(PNR) flow/top_final_report.tcl > $(TOP)/logs/tap_spread_bad.log 2>&1; then \
-	  tail -20 $(TOP)/logs/tap_spread_bad.log; echo "the lane taps passed a spread limit of 1 ps"; exit 1; fi
+	  TAP_SPREAD_LIMIT=0 REPORT_STAGE=final_taps_bad $(PNR) flow/top_final_report.tcl > $(TOP)/logs/tap_spread_bad.log 2>&1; then \
+	  tail -20 $(TOP)/logs/tap_spread_bad.log; echo "the lane taps passed a spread limit of 0 ps"; exit 1; fi
 	@grep -E '^FAIL lane taps' $(TOP)/logs/tap_spread_bad.log
-	@echo "the lane-tap spread fails against a limit of 1 ps, as it must"
+	@echo "the lane-tap spread fails against a limit of 0 ps, as it must"
 
 # Flat timing of both levels in OpenSTA, one corner and mode a session. The netlists and parasitics
 # are named by variables, so that any layout of either level can be timed.
