@@ -162,8 +162,10 @@ plan (Throughput).
      - A beat with three window ends of one lane is rare on the workload and accounts for at most 0.05 of the 51
        missing indices per 1,000 cycles.
      - Serious
-     - The bench counts each lane's idle slots by cause over the cycles that the figure covers.
-     - ``+test=workload`` with its idle-slot counts (Testbench)
+     - The bench counts each lane's idle slots by cause over the cycles that the figure covers. The expansion copies a
+       record held back by a two-end beat and takes a record completed in the closing cycle as the beat's second
+       window (31,967). Sending only the validity rows that dealt windows reach was tried and is not in the design.
+     - ``+test=workload`` with its idle-slot counts (Testbench); the latency run's beats after two window ends
    * - P4
      - Chunks of 176 parents at three children a list have 12 windows, lane 3 always gets the one-parent window, and
        the block gives 29.3 indices a cycle (240 parents: 30.0).
@@ -197,8 +199,9 @@ plan (Throughput).
      - Every lane takes every validity beat as eight rows of a 64-bit link, so chunks of 176 parents need 24 rows a
        chunk per lane against 16.5 cycles of slots: at most 22 indices a cycle under any dealing rule (240 parents: 30).
      - Serious
-     - None in this release: the validity link stays 64 bits wide. The limit is stated in the plan (Throughput) and
-       listed as open.
+     - None in the design: the validity link stays 64 bits wide and sends every row. Sending only the rows that the
+       dealt windows reach brought 176 parents to 29.3 in a trial whose top did not reach zero overflow at global
+       route. The limit is stated in the plan (Throughput) and listed as open.
      - The throughput runs at fixed chunk lengths
    * - D4
      - The rule did not say when the consumer clears its loads, and the outputs cannot show a core reset.

@@ -199,14 +199,16 @@ cost grows by a window's slots, but by at least 40 (the five cycles of its windo
 writes over slots, and the consumer can follow it by counting ``keep`` bits. Built as a trial in the distributor and
 run with a consumer that follows it, it gave 21.7 indices a cycle at 176 parents (rotation 21.7), 28.6 at 240
 (rotation 29.4) and 30.2 at 304 (rotation 29.9), and dealt about 23% of the windows to the lane of the window before,
-where the distributor waits for that lane's window link. The release keeps strict rotation. The change that would
-lift the short-chunk limit is to send only the rows of a validity beat that hold the chunk's bits (12 rows at 176
-parents, 16 at 240), which also cuts the child tile's writes. It changes the lane interface and is not built.
+where the distributor waits for that lane's window link. The release keeps strict rotation. The change that lifts
+the short-chunk limit is to send only the rows of a validity beat that the dealt windows reach (12 rows at 176 parents,
+16 at 240), which also cuts the child tile's writes. Tried in the RTL with a new lane input that marks a beat's first
+row, it brought 176 parents to the rotation limit of 29.3 indices a cycle, but its larger top left 2 to 4 gcell edges
+over the global router's capacity, so it is not in the design (Throughput: fixed chunk lengths and idle slots).
 
 Floorplan
 ---------
 
-The die is a rectangle of 314.928 by 238.986 um (1.32 to 1), long east-west. The lanes sit at the corners:
+The die is a rectangle of 315.792 by 238.986 um (1.32 to 1), long east-west. The lanes sit at the corners:
 ``u_lane0`` north-west in R0, ``u_lane1`` north-east in MY, ``u_lane2`` south-west in MX and ``u_lane3`` south-east in
 R180, each mirrored so that its pin edge faces the spine. The spine, 59.184 um wide, runs the full height. The
 horizontal arm of the cross is a plain channel of 9.99 um between the north and south lanes. It holds the H-tree bar and
@@ -262,7 +264,7 @@ and the nets that cross the spine's centre line inside it on each layer in the r
    * - M6
      - 0.064 um
      - 2,550
-     - about 540, under the 1.6 um M8 straps (21%)
+     - 352 under the stacks' 0.544 um landing pieces (14%, top route 14); about 540 before
      - 846
 
 Sizes
@@ -282,7 +284,7 @@ Sizes
      - about 3,000 um2
    * - Lane core
      - (cells, taps and SRAMs) / 0.52
-     - 127.872 x 114.480 um (Outline at RTL freeze)
+     - 128.304 x 114.480 um (Outline at RTL freeze)
    * - Lane SRAM block
      - three columns of 16.72 um with two gaps of 8 um, plus margins
      - about 70 of the lane's 128 um
@@ -297,20 +299,23 @@ Sizes
      - 1,128 on 239 um of M6
    * - Die
      - two lanes and the spine across, two lanes and the channel down
-     - 314.928 x 238.986 um
+     - 315.792 x 238.986 um
 
 Outline at RTL freeze
 ~~~~~~~~~~~~~~~~~~~~~
 
 The RTL is frozen with the outlines below, which the layouts of both levels use. The lane's core holds its final
-layout's cells, taps and SRAMs at 52%: the synthesized cell area with scan (2,991.4 um2) is grown by the ratio that lane
-run 5 showed between its final and its synthesized cells (1.116), and the lane is about 1.11 times as wide as it is
-tall, which keeps the die near 1.3 to 1. The spine's width is set by its south row of memories, and the die grows 36 nm
-north so that the last M4 and M6 tracks stand at least 30 nm under the north edge for the ring and scan pins.
+layout's cells, taps and SRAMs at 52%: the synthesized cell area with scan (3,008.9 um2 since the expansion changes of
+Throughput) is grown by the ratio that lane run 5 showed between its final and its synthesized cells (1.116), and the
+lane is about 1.11 times as wide as it is tall, which keeps the die near 1.3 to 1. Its height is a multiple of eight
+rows, which is also a multiple of the M4 pitch, so that the mirrored lanes' pins stay on the top's tracks. The spine's
+width is set by its south row of memories unless the top's cells need more: the synthesized cells with scan, grown by
+the ratio of top route 14 (1.124), the port buffers and the SRAMs at 60%. The die grows 36 nm north so that the last M4
+and M6 tracks stand at least 30 nm under the north edge for the ring and scan pins.
 
 The utilization applies at two stages. The floorplan check holds the placed lane to 50.6% +/- 0.6 (lane run 6: 50.5%),
-the figure that leads to 52% once the clock tree, repair and hold buffers are in. The final layout of lane run 6 is at
-52.1%.
+the figure that leads to 52% once the clock tree, repair and hold buffers are in. The final layouts of lane runs 6 and 7
+are at 52.1% and 51.9%.
 
 .. list-table::
    :header-rows: 1
@@ -319,8 +324,8 @@ the figure that leads to 52% once the clock tree, repair and hold buffers are in
      - Outline
      - Area
    * - Lane (``nlf_lane``)
-     - 127.872 x 114.480 um (424 rows)
-     - 14,638.8 um2, ceiling 15,000
+     - 128.304 x 114.480 um (424 rows)
+     - 14,688.2 um2, ceiling 15,000
    * - Spine
      - 59.184 um wide, full height
      -
@@ -328,22 +333,30 @@ the figure that leads to 52% once the clock tree, repair and hold buffers are in
      - 9.99 um (37 rows) between the north and south lanes
      -
    * - Die (``nlf_top``)
-     - 314.928 x 238.986 um
-     - 75,263.4 um2, ceiling 77,000
+     - 315.792 x 238.986 um
+     - 75,469.9 um2, ceiling 77,000
 
 A change to the RTL after the freeze needs a reason from a report, a review finding or a failing test, and is recorded
-with it.
+with it. The two expansion changes for the workload's idle slots are the only one so far (Throughput: fixed chunk
+lengths and idle slots). They grew the lane by 0.432 um in width.
 
 Power
 -----
 
 Lanes carry M1 and M2 rails and M5 straps, with their supply pins on M5. The top carries M1 and M2 rails and M5 straps in
-the spine and channel, and an M8 and M9 mesh over the whole die that drops to the lanes' M5 pins through via stacks.
+the spine and channel (0.312 um wide, in pairs every 2.976 um), and an M8 and M9 mesh of 1.6 um straps in pairs every
+16 um over the whole die. Each lane has M8 pairs of its own (0.96 um straps every 16 um), one of them across the middle
+of its M5 supply pins. Via stacks join M5 to M8 with at most six rows of cuts, so that each stack's landing piece on M6
+is 0.544 um tall, an odd multiple of 32 nm as the deck's M6 width rule wants, and every V7 cut has 11 nm of M7 beyond
+its ends.
+
 The static drop limit of 2.5% per rail is shared as 0.5% inside a lane and 2.0% in the top, since the drops of the two
 levels add. The first split (1.5% and 1.0%) gave the lane room that it never used: a lane drops 0.30% from ideal M5
-pins, and the top 1.81% with every lane loaded at its own 26.1 mW. The top's analysis loads each lane's supply pins with the lane's own power, cells and 10 mW of SRAMs. SRAM
-power for the drop analysis is 3 mW per 256x128, 2 mW per 256x64 and 1 mW per 128x64, estimates since the SRAM models
-carry none.
+pins. The top's analysis loads each lane's supply pins with the lane's own power, cells and 10 mW of SRAMs. On the
+first grid, whose stacks took the full width of the M8 straps and reached each lane only where the die's pattern crossed
+its pins, the top dropped 1.80%, worst at the east lanes' pins. On the grid above it drops 1.39% (top route 14), worst
+at the south register files. SRAM power for the drop analysis is 3 mW per 256x128, 2 mW per 256x64 and 1 mW per
+128x64, estimates since the SRAM models carry none.
 
 Budgets
 -------

@@ -6,6 +6,7 @@ lane 3,lane,"GDS, whole sign-off","+43.0, sign-off +56.5",0,+12.0,0,0,3342.5,:do
 lane 4,lane,"GDS, whole sign-off",+38.7,0,+10.7,0,0,about 3340,:doc:`lane_closure`
 lane 5,lane,"GDS, whole sign-off: SIGNOFF PASS","+22.2, sign-off +28.4",0,"+11.0, sign-off +8.7",0,0,3339,:doc:`lane_closure`
 lane 6,lane,"GDS, whole sign-off: SIGNOFF PASS, recorded","+33.7, sign-off +35.8",0,"+11.0, sign-off +11.0",0,0,3370.0,:doc:`lane_outline`
+lane 7,lane,"GDS, whole sign-off: SIGNOFF PASS, recorded","+32.3, sign-off +42.1",0,"+9.2, sign-off +10.4",0,0,3365.5,:doc:`throughput`
 top cts 1,top,clock tree,-35.4,-3779.7,-145.2,,,6135.2,:doc:`top_clock_tree`
 top cts 2,top,clock tree,+9.6,0.0,+11.9,,,5998.4,:doc:`top_clock_tree`
 top cts 3,top,clock tree,+37.3,0.0,+12.0,,,5800.8,:doc:`top_clock_tree`
@@ -23,4 +24,5 @@ top route 10,top,detailed route,+21.1,0.0,+7.8,108,790,5665.7,:doc:`top_route`
 top route 11,top,detailed route,+34.5,0.0,+9.7,80,18,5765.2,:doc:`top_route`
 top route 12,top,detailed route,+33.3,0.0,+7.8,74,9,5793.4,:doc:`top_route`
 top route 13,top,"GDS, whole sign-off",+58.5 (extracted),0.0,+8.6 (extracted),0,0,5355.1,:doc:`top_end_rows`
-top route 14,top,"GDS; sign-off drc, lvs, ir and routing",+53.0 (extracted),0.0,+9.3 (extracted),0,"0 (router), 0 (deck)",5332.9,:doc:`top_supply_stacks`
+top route 14,top,"GDS, whole sign-off: 26 pass, electrical (scan_en slew) and levels fail",+53.0 (extracted),0.0,+9.3 (extracted),0,"0 (router), 0 (deck)",5332.9,:doc:`top_supply_stacks`
+top route 15,top,"GDS, whole sign-off: 26 pass, levels fail (lane report elsewhere), goal open",+51.2 (extracted),0.0,+7.6 (extracted),0,"0 (router), 0 (deck)",5320.2,:doc:`top_signoff`

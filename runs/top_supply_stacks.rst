@@ -37,8 +37,9 @@ the routed layout reads:
            pass drop/VDD: 1.3943 % (at most 2), 9.76 mV at u_fifo.g_slice[4].u_regfile.u_ram (176.248, 16.944)
            pass drop/VSS: 1.3621 % (at most 2), 9.54 mV at u_fifo.g_slice[3].u_regfile.u_ram (167.888, 16.56)
 
-The worst point has moved from the east lanes (12.6 mV in sign-off 3) to the south row of register files, whose power
-the sign-off takes from their Liberty views.
+That run found no report of a lane run in the build, so it counted the lanes with no power of their own, and these
+figures leave out the lanes' current: the worst point lies at the south row of register files, where sign-off 3 had it
+at the east lanes (12.6 mV). The drop with every lane loaded at its own power is that of release 1.1 (below).
 
 Layout
 ------
@@ -66,7 +67,7 @@ Layout
      - within 1.6 ps
    * - Drop, sign-off (VDD, VSS)
      - 1.80%, 1.64%
-     - 1.39%, 1.36%
+     - 1.39%, 1.36% without the lanes' power
 
 GDS merge
 ---------
@@ -90,10 +91,30 @@ because the two pending rows for those rules have nothing left under them, and t
            fail pending/rule/V7.M7.EN.1: nothing fails under the pending row nlf_top:drc:rule/V7.M7.EN.1: remove the row
            note: the deck ran on 154 of the die's 768 windows; --seed draws others
 
+Whole sign-off of route 14
+--------------------------
+
+The whole sign-off then ran on route 14 with ``--record``. It passed 26 checks, DRC among them with every rule on the
+same windows, and failed two:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 2523 s
+   FAIL  electrical   7 of 13 items passed, 307 s
+           fail slew/func/SS: 8 pins over; worst u_lane2/scan_en 0.852 ns (at most 0.3146), u_lane3/scan_en 0.8512 ns (at most 0.3146)
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail nlf_lane: no run of its own has judged this GDS; see 'signoff help levels'
+   OPEN  goals        2 of 3 items passed, 0 s
+           fail bench_indices_per_kcycle: 31949 (at least 32000)
+
+The ``scan_en`` port reached the four lanes' pins with no buffer between: repair had put a buffer in front of the top's
+own scan flops only, and the port's net stays out of repair's reach. The flow's final report showed the same pins.
+Route 15 (Throughput: fixed chunk lengths and idle slots) came out with the lanes behind a buffer and no slew miss, by
+the same steps, so the cause is not removed and the final report's slew table is the place to look for it. The levels
+check failed because the lane's GDS had been written again on this machine (the same shapes, new time stamps) and no
+lane run had judged that file.
+
 Not checked
 -----------
 
-The deck ran on a fifth of the die's windows, as every sign-off run does, and no other seed was drawn. Route 14 has not
-had a whole sign-off run. The flow's final report shows the top's ``scan_en`` net reaching the four lanes with a
-transition of up to 820 ps at SS, over the 315 ps limit of the lanes' pins. The whole sign-off's electrical check, which
-judges it, has not run on route 14.
+The deck ran on a fifth of the die's windows, as every sign-off run does, and no other seed was drawn.
