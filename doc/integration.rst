@@ -7,12 +7,13 @@ connects its signal pins on the block's edges, its supplies on the M8 and M9 mes
 pins. The block's ports, stream format, registers and resets are specified in the Interface
 specification, and its structure in the Design plan.
 
-This manual describes the layout of release 1.0, which is top route 13 (commit 1b485f3) with lane run 6
-(commit 669ded3). Each table names the run its figures come from: top route 13 for the top, lane run 6
-for the lane, the flat timing of release 1.0 for both levels together, and the whole sign-off runs of
-those layouts (top sign-off 4, the lane's sign-off of run 6). Release 1.0's build from a clean checkout
-wrote the same final DEF files as top route 13 and lane run 6, and its hand-off and flat timing are those
-described here. The run records are in ``runs/``.
+This manual describes the layout of top route 15 with lane run 7, both built from commit 7c58de6. Each
+table names the run its figures come from: top route 15 for the top, lane run 7 for the lane, the flat
+timing of top route 15 and lane run 7 for both levels together, and the whole sign-off runs of those
+layouts (top sign-off 5, and the sign-off of lane run 7). The top's power and drop figures are the
+exception and still come from top route 13, as the section Power explains. The hand-off holds the GDS
+files that both sign-off runs read, and the flat timing was run on the same build. The run records are in
+``runs/``.
 
 Hand-off views
 --------------
@@ -65,35 +66,35 @@ plus the mean arrival in ``budgets/`` gives the same budget against the clock's 
 Outline and lanes
 -----------------
 
-.. list-table:: Outline (top route 13, lane run 6)
+.. list-table:: Outline (top route 15, lane run 7)
    :header-rows: 1
 
    * - Item
      - Size, um
      - Place, um
    * - Die (``nlf_top``)
-     - 314.928 x 238.986, 75,263.4 um2
+     - 315.792 x 238.986, 75,469.9 um2
      - origin at the lower left corner
    * - Lane (``nlf_lane``)
-     - 127.872 x 114.480, 14,638.8 um2
+     - 128.304 x 114.480, 14,688.2 um2
      - at the four corners
    * - Spine
      - 59.184 wide, full height
-     - x 127.872 to 187.056
+     - x 128.304 to 187.488
    * - Channel between the north and south lanes
      - 9.96 high, full width
      - y 114.504 to 124.464
    * - South row of five register files
      - 33.6 high
-     - x 130.372 to 180.428, y 0 to 33.6
+     - x 130.804 to 180.860, y 0 to 33.6
    * - North row of three register files and the descriptor table
      - 42.0 high
-     - x 130.372 to 184.556, y 196.848 to 238.848
+     - x 130.804 to 184.988, y 196.848 to 238.848
 
 Each lane is turned so that its signal pin edge faces the spine and its clock pin faces the channel. The
 memories of the spine stand in rows at its two ends, out of the band in which the lanes' buses cross it.
 
-.. list-table:: Lanes (top route 13)
+.. list-table:: Lanes (top route 15)
    :header-rows: 1
 
    * - Instance
@@ -110,7 +111,7 @@ memories of the spine stand in rows at its two ends, out of the band in which th
      - south
    * - ``u_lane1``
      - north-east
-     - 187.056, 124.464
+     - 187.488, 124.464
      - MY
      - west
      - south
@@ -122,7 +123,7 @@ memories of the spine stand in rows at its two ends, out of the band in which th
      - north
    * - ``u_lane3``
      - south-east
-     - 187.056, 0.024
+     - 187.488, 0.024
      - R180
      - west
      - north
@@ -133,10 +134,13 @@ Pins
 Every signal pin lies on the die's edge. Pins on M6 and M7 are 32 nm wide and reach 70 nm into the die,
 and pins on M5 are 24 nm wide and reach 84 nm in. Positions below are pin centres along the edge. The
 west and east pins stand only on M6 tracks that the supply stacks under the M8 straps leave free, so
-their pitch is uneven (0.320 or 0.384 um on the west edge, 0.128 or 0.192 um on the east edge) with a gap
-of about 2 um at each M8 strap.
+their pitch is uneven (0.320 or 0.384 um on the west edge, 0.128 or 0.192 um on the east edge). The
+spine's M8 straps and the lanes' M8 pairs follow the same 16 um period at different offsets, and each
+strap leaves a gap of 0.8 to 1.2 um among the pins. Over the north lanes, where each pair lies close to a
+strap of the spine, two gaps merge into one of 1.7 to 1.9 um. The east edge also has a gap of 2.0 um at
+the channel's VDD strap, between its two halves.
 
-.. list-table:: Signal pins of ``nlf_top`` (top route 13)
+.. list-table:: Signal pins of ``nlf_top`` (top route 15)
    :header-rows: 1
 
    * - Edge
@@ -155,7 +159,7 @@ of about 2 um at each M8 strap.
      - ``out2_*`` and ``out3_*`` bit by bit in turn: ``valid``, ``ready``, ``keep``, ``child_valid``,
        ``window_end``, ``index``
      - 564
-     - y 1.040 to 118.288
+     - y 1.040 to 118.480
    * - East, north half
      - M6
      - ``out0_*`` and ``out1_*`` in the same order
@@ -166,17 +170,17 @@ of about 2 um at each M8 strap.
      - ``ring_in_valid``, ``ring_in_data[15:0]``, ``ring_clk``, ``ring_rst_n``, ``ring_out_valid``,
        ``ring_out_data[15:0]``, ``scan_en``, ``scan_in[5:0]``, ``scan_out[5:0]``
      - 49
-     - x 128.892 to 186.012
+     - x 129.324 to 186.444
    * - South
      - M7
      - ``clk``
      - 1
-     - x 157.520
+     - x 157.904
    * - South
      - M5
      - ``rst_n``
      - 1
-     - x 159.468
+     - x 159.900
 
 The lane's pins lie inside the block and are given here for the lane's own views. They all stand on the
 lane's spine-facing edge on M4, except ``clk`` on M5 at the middle of its channel-facing edge. In the lane's
@@ -185,7 +189,7 @@ take the 70 um of the east edge nearest the channel, with the outputs spread eve
 the reset, ring and scan pins (44) take its last 20 um at the north end. Every orientation of the top puts
 the first group into the band between the spine's rows of memories.
 
-.. list-table:: Signal pins of ``nlf_lane`` in its own frame (lane run 6)
+.. list-table:: Signal pins of ``nlf_lane`` in its own frame (lane run 7)
    :header-rows: 1
 
    * - Ports
@@ -215,17 +219,22 @@ the first group into the band between the spine's rows of memories.
      - y 111.564 to 113.436
    * - ``clk``
      - M5
-     - x 63.948 on the south edge
+     - x 64.140 on the south edge
 
 Supplies
 --------
 
-The top carries M1 and M2 rails and M5 straps in the spine and the channel, and a mesh of M8 and M9
-straps over the whole die. The mesh reaches each lane's M5 straps through via stacks from M5 to M8. No
-stack stands in the escape channels in front of the memories' pin edges, where the M5 straps are cut
-back. The supply pins are the mesh straps themselves.
+The top carries M1 and M2 rails and vertical M5 straps (0.312 um wide) in the spine, and M9 straps over
+the whole die. On M8 it carries 1.6 um straps across the spine and along the channel, and over each lane
+a pair of 0.96 um straps every 16 um, VSS below VDD with 0.5 um between them, with one pair across the
+middle of the lane's M5 supply pins. Via stacks join the spine's M5 straps and the lanes' M5 pins to M8.
+Each stack has at most six rows of cuts and lands a piece 0.544 um tall on M6. No stack stands in the
+escape channels in front of the memories' pin edges, where the M5 straps are cut back.
 
-.. list-table:: Supply pins (top route 13, lane run 6)
+The supply pins are the M9 straps, the M8 straps of the spine and the channel, and the ends of the lanes'
+M8 pairs at the die's west and east edges. The pairs themselves are not pins.
+
+.. list-table:: Supply pins (top route 15, lane run 7)
    :header-rows: 1
 
    * - Level
@@ -259,7 +268,7 @@ back. The supply pins are the mesh straps themselves.
      - 1.6
      - y 7.2
      - 16.0
-     - full width
+     - x 129.304 to 186.552, and the full width at y 119.2
    * - Top
      - VSS
      - M8, horizontal
@@ -267,7 +276,23 @@ back. The supply pins are the mesh straps themselves.
      - 1.6
      - y 4.0
      - 16.0
-     - full width
+     - x 129.304 to 186.488
+   * - Top
+     - VDD
+     - M8, ends of the lanes' pairs
+     - 14 at each of the west and east edges
+     - 0.96
+     - y 9.994 (south lanes), y 134.434 (north lanes)
+     - 16.0
+     - 0.04 at the edge
+   * - Top
+     - VSS
+     - M8, ends of the lanes' pairs
+     - 14 at each of the west and east edges
+     - 0.96
+     - y 8.534 (south lanes), y 132.974 (north lanes)
+     - 16.0
+     - 0.04 at the edge
    * - Lane
      - VDD
      - M5, vertical
@@ -285,12 +310,15 @@ back. The supply pins are the mesh straps themselves.
      - 2.976
      - full height
 
-The top's VSS pin also holds 15 M5 shapes of 0.120 x 0.024 um on the south edge, between x 132.384 and
-180.120 um, where the spine's VSS straps end. They are part of the same net as the mesh and need no
-connection of their own.
+The top's VSS pin also holds three 1.6 um M8 pieces over the channel (y 116.356 um from x 3.2 to 116.8 um,
+and y 121.876 um from x 115.2 to 132.8 um and from x 179.2 to 308.8 um), and 15 M5 shapes of 0.312 x 0.024 um on the
+south edge, between x 132.288 and 180.216 um, where the spine's VSS straps end. They are part of the same
+net as the mesh and need no connection of their own. The lane's supply pins also hold 18 nm squares on M1
+and M2 at the ends of its cell rails on its west and east edges.
 
 The chip can feed the block from above through its M9 straps, or from the sides through the ends of the
-M8 straps at the east and west edges. The block's drop analysis took the 20 M9 straps of each net as ideal
+lanes' M8 pairs at the west and east edges, which the stacks join to the M9 straps. On VDD the channel's
+strap also reaches both edges. The block's drop analysis took the 20 M9 straps of each net as ideal
 sources at 0.7 V.
 
 Routing and keep-out
@@ -302,7 +330,7 @@ blocks every layer from M1 to M9 over the whole outline, so the chip routes noth
 places no cell inside it. Signal pins are reached from outside the outline on their own layer: M6 on the
 west and east edges, M5 on the north edge, and M7 and M5 at the south centre.
 
-The ``clk`` pin stands on the first M7 track east of the die's centre line (x 157.464 um), at the foot of
+The ``clk`` pin stands on the first M7 track east of the die's centre line (x 157.896 um), at the foot of
 the block's H-tree trunk, and its route from the chip's tree should arrive on M7 from the south.
 
 Clocks
@@ -331,7 +359,7 @@ Clocks
 The insertion delays below are from the flat timing of both levels, the lanes timed by their own
 netlists and parasitics. The insertion is the latest arrival at any register or SRAM clock pin.
 
-.. list-table:: Insertion of ``clk`` (flat timing of release 1.0)
+.. list-table:: Insertion of ``clk`` (flat timing of top route 15 and lane run 7)
    :header-rows: 1
 
    * - Corner
@@ -341,26 +369,26 @@ netlists and parasitics. The insertion is the latest arrival at any register or 
      - Latest pin
      - Skew over both levels, ps
    * - SS
-     - 356.5 (348.4 to 369.5)
-     - 372.2 (364.7 to 379.0)
-     - 409.3
-     - ``u_lane3/u_tiles.u_child_tile.u_ram/clk``
-     - 60.9
+     - 363.4 (354.1 to 373.9)
+     - 367.4 (362.2 to 381.5)
+     - 407.3
+     - ``u_lane0/u_tiles.u_parent_tile.u_ram/clk``
+     - 53.2
    * - FF
-     - 206.0 (200.5 to 213.4)
-     - 222.3 (215.9 to 229.0)
-     - 243.7
-     - ``u_lane3/u_queue.u_even.u_ram/clk``
-     - 43.2
+     - 209.8 (203.2 to 217.6)
+     - 218.5 (213.3 to 227.8)
+     - 239.4
+     - ``u_lane0/u_tiles.u_parent_tile.u_ram/clk``
+     - 36.2
 
-TT was not timed flat. At sign-off the top's registers are clocked at a mean of 338.2 ps at SS,
-249.6 ps at TT and 199.8 ps at FF (top sign-off 4, the lanes by their views).
+TT was not timed flat. At sign-off the top's registers are clocked at a mean of 345.1 ps at SS,
+254.6 ps at TT and 203.5 ps at FF (top sign-off 5, the lanes by their views).
 
 The specification's limit is 595 ps of insertion, and the neighbouring blocks are balanced to 595 ps. To
 clock the port registers of both sides together, the chip's tree delays ``clk`` at this block's pin by
 595 ps less the mean arrival at the block's port registers at that corner.
 
-.. list-table:: Lane taps of the H-tree (top route 13, final report)
+.. list-table:: Lane taps of the H-tree (top route 15, final report)
    :header-rows: 1
 
    * - Corner
@@ -370,22 +398,22 @@ clock the port registers of both sides together, the chip's tree delays ``clk`` 
      - ``u_lane3/clk``, ps
      - Spread, ps
    * - SS
-     - 144.3
-     - 145.5
-     - 144.3
-     - 145.6
-     - 1.3
+     - 149.3
+     - 148.4
+     - 149.2
+     - 148.4
+     - 0.9
    * - FF
-     - 85.6
-     - 86.6
-     - 85.6
-     - 86.7
-     - 1.1
+     - 89.2
+     - 88.3
+     - 89.2
+     - 88.4
+     - 0.9
 
-Inside a lane, ``clk`` reaches the lane's registers at a mean of 214.4 ps at SS and 127.8 ps at FF after
-its pin (lane run 6).
+Inside a lane, ``clk`` reaches the lane's registers at a mean of 208.2 ps at SS and 122.2 ps at FF after
+its pin (lane run 7).
 
-.. list-table:: ``ring_clk`` (flat timing of release 1.0)
+.. list-table:: ``ring_clk`` (flat timing of top route 15 and lane run 7)
    :header-rows: 1
 
    * - Corner
@@ -394,25 +422,25 @@ its pin (lane run 6).
      - Insertion, ps
      - Skew, ps
    * - SS
-     - 203.9
-     - 201.0
-     - 205.8
-     - 6.8
+     - 239.9
+     - 237.8
+     - 244.3
+     - 8.0
    * - FF
-     - 118.2
-     - 119.2
-     - 120.4
-     - 2.7
+     - 139.4
+     - 139.7
+     - 142.7
+     - 4.4
 
 Port budgets
 ------------
 
 Every port budget is an external delay counted from the mean arrival of its clock at the level's
-registers, and the port registers lie within 8.2 ps (top) and 6.6 ps (lane) of that mean at SS
-(top sign-off 4, the sign-off of lane run 6). ``budgets/`` holds the budgets of both modes, taken from the
+registers, and the port registers lie within 8.5 ps (top) and 16.0 ps (lane) of that mean at SS
+(top sign-off 5, the sign-off of lane run 7). ``budgets/`` holds the budgets of both modes, taken from the
 constraints, and the mean arrivals, taken from the final layouts' reports.
 
-.. list-table:: Clock reference of the budgets (top route 13 and lane run 6, final reports)
+.. list-table:: Clock reference of the budgets (top route 15 and lane run 7, final reports)
    :header-rows: 1
 
    * - Level
@@ -422,27 +450,27 @@ constraints, and the mean arrivals, taken from the final layouts' reports.
      - Registers
    * - Top
      - ``clk``
-     - 330.5
-     - 192.0
+     - 336.9
+     - 195.4
      - 8,447
    * - Top
      - ``ring_clk``
-     - 187.5
-     - 109.2
+     - 222.1
+     - 129.5
      - 80
    * - Lane
      - ``clk``
-     - 214.4
-     - 127.8
-     - 4,838
+     - 208.2
+     - 122.2
+     - 4,839
    * - Lane
      - ``ring_clk``
-     - 54.8
-     - 31.3
+     - 54.4
+     - 30.9
      - 69
 
 Each level's report times the other level by its views, so the top's means differ from the flat figures
-above by up to 26 ps (``clk`` at SS).
+above by up to 26.5 ps (``clk`` at SS).
 
 .. list-table:: Port budgets of ``nlf_top`` in ``func``
    :header-rows: 1
@@ -536,23 +564,23 @@ both modes and apply to each of the four lanes.
      - Hold WNS at FF, ps
      - Run
    * - Lane alone
-     - +35.8
-     - +11.0
-     - sign-off of lane run 6
+     - +42.1
+     - +10.5
+     - sign-off of lane run 7
    * - Top with the lanes' views
-     - +57.2
-     - +8.1
-     - top sign-off 4
+     - +51.8
+     - +5.8
+     - top sign-off 5
    * - Flat, ``func``
-     - +48.2
-     - +9.3
-     - flat timing of release 1.0
+     - +33.2
+     - +10.8
+     - flat timing of top route 15 and lane run 7
    * - Flat, ``shift``
-     - +87.4
-     - +9.3
-     - flat timing of release 1.0
+     - +85.6
+     - +10.8
+     - flat timing of top route 15 and lane run 7
 
-The flat timing clocks all 28,164 clock pins of registers, clock gates and SRAMs in both modes. In
+The flat timing clocks all 28,168 clock pins of registers, clock gates and SRAMs in both modes. In
 ``shift`` the test enables of 163 clock gates, held at 1, are taken as don't-care, so that the timer
 passes the clock through the gates as they do in test.
 
@@ -592,7 +620,7 @@ top's ports, and their ring chains join the top's ring flops in one chain. The t
 stitched in the order of the clock tree's branches, so that neighbours in the chain hang on the same
 leaf or branch.
 
-.. list-table:: Scan chains (scan shift check of release 1.0 on the final netlists of both levels)
+.. list-table:: Scan chains (scan shift check on the final netlists of top route 15 and lane run 7)
    :header-rows: 1
 
    * - Chain
@@ -603,7 +631,7 @@ leaf or branch.
    * - 0 to 3
      - ``scan_in[N]``, ``scan_out[N]``
      - ``clk``
-     - 4,838 each
+     - 4,839 each
      - lane N's chain 0, from its ``scan_in[0]`` to its ``scan_out[0]``
    * - 4
      - ``scan_in[4]``, ``scan_out[4]``
@@ -622,6 +650,8 @@ Power
 The figures below are the sign-off's power on the workload run at TT, with the SRAM figures of the
 specification added to their views' own: 3 mW for each 256x128, 2 mW for each 256x64 and 1 mW for each
 128x64 register file. The top's drop analysis loads each lane's supply pins with the lane's whole power.
+Top sign-off 5 counted the lanes with no power of their own, so its power and drop figures are not
+comparable with these, and the top's rows below remain those of top route 13.
 
 .. list-table:: Power for the drop analysis
    :header-rows: 1
@@ -632,31 +662,31 @@ specification added to their views' own: 3 mW for each 256x128, 2 mW for each 25
      - Run
    * - Lane
      - cells
-     - 4.7
-     - sign-off of lane run 6
+     - 4.8
+     - sign-off of lane run 7
    * - Lane
      - four SRAMs, 10 mW of it added
      - 21.4
-     - sign-off of lane run 6
+     - sign-off of lane run 7
    * - Lane
      - total
      - 26.1
-     - sign-off of lane run 6
+     - sign-off of lane run 7
    * - Top
      - its own cells
-     - 9.4
+     - 9.4 (top route 13, to be replaced)
      - top sign-off 4
    * - Top
      - eight register files at 6.5 mW and the descriptor table at 4.8 mW, 10 mW of it added
-     - 57.0
+     - 57.0 (top route 13, to be replaced)
      - top sign-off 4
    * - Top
      - four lanes at 26.1 mW
-     - 104.3
+     - 104.3 (top route 13, to be replaced)
      - top sign-off 4
    * - Top
      - total
-     - 170.7
+     - 170.7 (top route 13, to be replaced)
      - top sign-off 4
 
 The static drop limit of 2.5% per rail is shared between the levels, because their drops add. The
@@ -673,19 +703,20 @@ M9 straps down to the lanes' pins.
      - Run
    * - Lane
      - 0.5%
-     - 0.18% (1.3 mV)
      - 0.17% (1.2 mV)
-     - sign-off of lane run 6
+     - 0.16% (1.1 mV)
+     - sign-off of lane run 7
    * - Top
      - 2.0%
-     - 1.66% (11.6 mV at ``u_fifo.g_slice[4].u_regfile.u_ram``, 176.248, 16.944 um)
-     - 1.80% (12.6 mV at ``u_lane2``, 99.172, 57.263 um)
+     - 1.66% (11.6 mV at ``u_fifo.g_slice[4].u_regfile.u_ram``, 176.248, 16.944 um) (top route 13, to be
+       replaced)
+     - 1.80% (12.6 mV at ``u_lane2``, 99.172, 57.263 um) (top route 13, to be replaced)
      - top sign-off 4
    * - Sum
      - 2.5%
-     - 1.85%
-     - 1.97%
-     -
+     - 1.83% (top route 13, to be replaced)
+     - 1.96% (top route 13, to be replaced)
+     - sign-off of lane run 7 and top sign-off 4
 
 Both runs judged their level against these shares, and both passed. The sums add the worst drop of each
 level, wherever it lies, so they bound the drop at any cell.
@@ -701,36 +732,30 @@ through SRAMs in both levels' timing views, the SRAM power above, and with it bo
 Open items
 ----------
 
-The block is not signed off. The lane gave SIGNOFF PASS on run 6. Top sign-off 4 gave SIGNOFF FAIL, with
-27 checks passed, the DRC and record checks failed and the throughput goal open. Its routing, LVS and IR
-checks pass. The top's GDS still breaks the deck's rules M6.W.2 and V7.M7.EN.1 at the supply stacks from
-M5 to M8, whose landing pieces under the 1.6 um M8 straps are too tall on M6 and leave V7 cuts without
-enclosure. The items still open are the rows of ``signoff/pending``:
+The block is not signed off. The lane passes its whole sign-off, and gave SIGNOFF PASS with 27 checks on
+run 7. Top sign-off 5 gave SIGNOFF FAIL, with 26 checks passed, DRC, LVS, routing and IR among them. Its
+levels check failed only because the lane's report stood in another folder, and the throughput goal
+stayed open. The deck's rules M6.W.2 and V7.M7.EN.1, which the top's supply stacks broke in release 1.0,
+now pass. The item still open is the row of ``signoff/pending``:
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Figure (top sign-off 4)
+     - Figure (top sign-off 5)
    * - Throughput
-     - 31,949 indices per 1,000 cycles against 32,000 on the bench workload. Of its 189 idle output
-       slots, 89 come from next windows dealt late (45 of them behind validity beats waiting for
-       broadcast room), 50 from beats closed by a second window end and the empty cycle after them, 34
-       from records completed in the closing cycle and 16 from child streaming.
-   * - DRC M6.W.2
-     - 605 M6 shapes over 640 nm tall, in the windows sampled
-   * - DRC V7.M7.EN.1
-     - 143 V7 cuts without 11 nm of M7 on two opposite sides, in the windows sampled
-
-The V0.M1.AUX.3 and V4.S.1-2-3 markers of top sign-off 3 are gone, since the top's signal wires start at M2 and route
-13 has no router fault, and the top's sign-off row is recorded; those pending rows were removed after top sign-off 4,
-which failed its drc and record checks on them alone.
+     - 31,967 indices per 1,000 cycles against 32,000 on the bench workload. Of its 120 idle output
+       slots, 89 come from next windows dealt late behind the validity link, 15 from the output encoding's
+       two window ends a beat and 16 from child streaming.
 
 These parts of the hand-off and of the project's own checks are incomplete:
 
 * The parasitics exist at one extraction corner only, so no RC corner was timed apart.
 * The SRAMs and register files have no layout in either GDS file.
-* The DRC deck ran on a sample of windows (154 of the top's 768 in top sign-off 4 and 36 of the lane's
-  156 in the sign-off of lane run 6), so the marker counts above cover that sample only.
-* The figures above come from the project's own build. Release 1.0's whole sign-off from a clean checkout
-  (Release runs, in ``runs/release.rst``) gave the same verdicts on the same layouts.
+* The DRC deck ran on a sample of windows (154 of the top's 768 in top sign-off 5 and 36 of the lane's
+  156 in the sign-off of lane run 7), so the clean result covers that sample only. The markers of the
+  rules that stock blocks break too (18 rules at the top, 12 in the lane) are not judged.
+* The top's power and drop figures are those of top route 13 until a drop analysis of top route 15 loads
+  the lanes with their own power.
+* The figures above come from the project's own build of commit 7c58de6. Neither whole sign-off ran as a
+  release run.

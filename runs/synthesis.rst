@@ -2,7 +2,8 @@ First synthesis and the expansion width
 =======================================
 
 Both levels were synthesized at full size for the slow corner with LVT and RVT cells, registers kept by name, from
-commit 784231b (lane and top as first written) and again from commit 3035d9e (separate validity buffers in the lane).
+commit 784231b (lane and top as first written), again from commit 3035d9e (separate validity buffers in the lane) and
+from commit 7c58de6 (the expansion changes for the workload's idle slots).
 The top was synthesized with the lane as a hardened block, timed by the placed lane's slow view.
 
 .. list-table::
@@ -31,6 +32,18 @@ The top was synthesized with the lane as a hardened block, timed by the placed l
      - 26,426
      - 8,511
      - 36,080 (with the four lanes)
+     - about 16,000
+   * - ``nlf_lane``
+     - 7c58de6
+     - 17,241
+     - 4,908
+     - 6,779
+     - about 21,000
+   * - ``nlf_top``
+     - 7c58de6
+     - 26,309
+     - 8,511
+     - 36,990 (with the four lanes)
      - about 16,000
 
 Expansion width
