@@ -10,9 +10,8 @@ specification, and its structure in the Design plan.
 This manual describes the layout of top route 15 with lane run 7, both built from commit 7c58de6. Each
 table names the run its figures come from: top route 15 for the top, lane run 7 for the lane, the flat
 timing of top route 15 and lane run 7 for both levels together, and the whole sign-off runs of those
-layouts (top sign-off 5, and the sign-off of lane run 7). The top's power and drop figures are the
-exception and still come from top route 13, as the section Power explains. The hand-off holds the GDS
-files that both sign-off runs read, and the flat timing was run on the same build. The run records are in
+layouts (top sign-off 6, and the sign-off of lane run 7). The hand-off holds the GDS files that both
+sign-off runs read, and the flat timing was run on the same build. The run records are in
 ``runs/``.
 
 Hand-off views
@@ -382,7 +381,7 @@ netlists and parasitics. The insertion is the latest arrival at any register or 
      - 36.2
 
 TT was not timed flat. At sign-off the top's registers are clocked at a mean of 345.1 ps at SS,
-254.6 ps at TT and 203.5 ps at FF (top sign-off 5, the lanes by their views).
+254.6 ps at TT and 203.5 ps at FF (top sign-off 6, the lanes by their views).
 
 The specification's limit is 595 ps of insertion, and the neighbouring blocks are balanced to 595 ps. To
 clock the port registers of both sides together, the chip's tree delays ``clk`` at this block's pin by
@@ -437,7 +436,7 @@ Port budgets
 
 Every port budget is an external delay counted from the mean arrival of its clock at the level's
 registers, and the port registers lie within 8.5 ps (top) and 16.0 ps (lane) of that mean at SS
-(top sign-off 5, the sign-off of lane run 7). ``budgets/`` holds the budgets of both modes, taken from the
+(top sign-off 6, the sign-off of lane run 7). ``budgets/`` holds the budgets of both modes, taken from the
 constraints, and the mean arrivals, taken from the final layouts' reports.
 
 .. list-table:: Clock reference of the budgets (top route 15 and lane run 7, final reports)
@@ -570,7 +569,7 @@ both modes and apply to each of the four lanes.
    * - Top with the lanes' views
      - +51.8
      - +5.8
-     - top sign-off 5
+     - top sign-off 6
    * - Flat, ``func``
      - +33.2
      - +10.8
@@ -650,8 +649,7 @@ Power
 The figures below are the sign-off's power on the workload run at TT, with the SRAM figures of the
 specification added to their views' own: 3 mW for each 256x128, 2 mW for each 256x64 and 1 mW for each
 128x64 register file. The top's drop analysis loads each lane's supply pins with the lane's whole power.
-Top sign-off 5 counted the lanes with no power of their own, so its power and drop figures are not
-comparable with these, and the top's rows below remain those of top route 13.
+The top's rows come from top sign-off 6, which counted each lane with the power of its own run.
 
 .. list-table:: Power for the drop analysis
    :header-rows: 1
@@ -674,20 +672,20 @@ comparable with these, and the top's rows below remain those of top route 13.
      - sign-off of lane run 7
    * - Top
      - its own cells
-     - 9.4 (top route 13, to be replaced)
-     - top sign-off 4
+     - 9.1
+     - top sign-off 6
    * - Top
      - eight register files at 6.5 mW and the descriptor table at 4.8 mW, 10 mW of it added
-     - 57.0 (top route 13, to be replaced)
-     - top sign-off 4
+     - 57.0
+     - top sign-off 6
    * - Top
      - four lanes at 26.1 mW
-     - 104.3 (top route 13, to be replaced)
-     - top sign-off 4
+     - 104.6
+     - top sign-off 6
    * - Top
      - total
-     - 170.7 (top route 13, to be replaced)
-     - top sign-off 4
+     - 170.7
+     - top sign-off 6
 
 The static drop limit of 2.5% per rail is shared between the levels, because their drops add. The
 lane's drop is measured from ideal supplies at its M5 pins, and the top's from ideal supplies at its
@@ -708,15 +706,14 @@ M9 straps down to the lanes' pins.
      - sign-off of lane run 7
    * - Top
      - 2.0%
-     - 1.66% (11.6 mV at ``u_fifo.g_slice[4].u_regfile.u_ram``, 176.248, 16.944 um) (top route 13, to be
-       replaced)
-     - 1.80% (12.6 mV at ``u_lane2``, 99.172, 57.263 um) (top route 13, to be replaced)
-     - top sign-off 4
+     - 1.42% (9.9 mV at ``u_fifo.g_slice[4].u_regfile.u_ram``, 176.68, 16.944 um)
+     - 1.45% (10.2 mV at ``u_fifo.g_slice[7].u_regfile.u_ram``, 157.896, 221.76 um)
+     - top sign-off 6
    * - Sum
      - 2.5%
-     - 1.83% (top route 13, to be replaced)
-     - 1.96% (top route 13, to be replaced)
-     - sign-off of lane run 7 and top sign-off 4
+     - 1.59%
+     - 1.61%
+     - sign-off of lane run 7 and top sign-off 6
 
 Both runs judged their level against these shares, and both passed. The sums add the worst drop of each
 level, wherever it lies, so they bound the drop at any cell.
@@ -733,16 +730,15 @@ Open items
 ----------
 
 The block is not signed off. The lane passes its whole sign-off, and gave SIGNOFF PASS with 27 checks on
-run 7. Top sign-off 5 gave SIGNOFF FAIL, with 26 checks passed, DRC, LVS, routing and IR among them. Its
-levels check failed only because the lane's report stood in another folder, and the throughput goal
-stayed open. The deck's rules M6.W.2 and V7.M7.EN.1, which the top's supply stacks broke in release 1.0,
-now pass. The item still open is the row of ``signoff/pending``:
+run 7. Top sign-off 6 gave SIGNOFF OPEN, with 28 checks passed, DRC, LVS, routing, IR and levels among
+them, and the throughput goal open. The deck's rules M6.W.2 and V7.M7.EN.1, which the top's supply
+stacks broke in release 1.0, now pass. The item still open is the row of ``signoff/pending``:
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Figure (top sign-off 5)
+     - Figure (top sign-off 6)
    * - Throughput
      - 31,967 indices per 1,000 cycles against 32,000 on the bench workload. Of its 120 idle output
        slots, 89 come from next windows dealt late behind the validity link, 15 from the output encoding's
@@ -752,10 +748,8 @@ These parts of the hand-off and of the project's own checks are incomplete:
 
 * The parasitics exist at one extraction corner only, so no RC corner was timed apart.
 * The SRAMs and register files have no layout in either GDS file.
-* The DRC deck ran on a sample of windows (154 of the top's 768 in top sign-off 5 and 36 of the lane's
+* The DRC deck ran on a sample of windows (154 of the top's 768 in top sign-off 6 and 36 of the lane's
   156 in the sign-off of lane run 7), so the clean result covers that sample only. The markers of the
   rules that stock blocks break too (18 rules at the top, 12 in the lane) are not judged.
-* The top's power and drop figures are those of top route 13 until a drop analysis of top route 15 loads
-  the lanes with their own power.
 * The figures above come from the project's own build of commit 7c58de6. Neither whole sign-off ran as a
   release run.

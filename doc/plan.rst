@@ -354,8 +354,8 @@ The static drop limit of 2.5% per rail is shared as 0.5% inside a lane and 2.0% 
 levels add. The first split (1.5% and 1.0%) gave the lane room that it never used: a lane drops 0.30% from ideal M5
 pins. The top's analysis loads each lane's supply pins with the lane's own power, cells and 10 mW of SRAMs. On the
 first grid, whose stacks took the full width of the M8 straps and reached each lane only where the die's pattern crossed
-its pins, the top dropped 1.80%, worst at the east lanes' pins. On the grid above it drops 1.39% (top route 14), worst
-at the south register files. SRAM power for the drop analysis is 3 mW per 256x128, 2 mW per 256x64 and 1 mW per
+its pins, the top dropped 1.80%, worst at the east lanes' pins. On the grid above it drops 1.45% on the worst rail (top
+sign-off 6, on top route 15), worst at the register files. SRAM power for the drop analysis is 3 mW per 256x128, 2 mW per 256x64 and 1 mW per
 128x64, estimates since the SRAM models carry none.
 
 Budgets

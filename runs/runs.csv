@@ -25,4 +25,4 @@ top route 11,top,detailed route,+34.5,0.0,+9.7,80,18,5765.2,:doc:`top_route`
 top route 12,top,detailed route,+33.3,0.0,+7.8,74,9,5793.4,:doc:`top_route`
 top route 13,top,"GDS, whole sign-off",+58.5 (extracted),0.0,+8.6 (extracted),0,0,5355.1,:doc:`top_end_rows`
 top route 14,top,"GDS, whole sign-off: 26 pass, electrical (scan_en slew) and levels fail",+53.0 (extracted),0.0,+9.3 (extracted),0,"0 (router), 0 (deck)",5332.9,:doc:`top_supply_stacks`
-top route 15,top,"GDS, whole sign-off: 26 pass, levels fail (lane report elsewhere), goal open",+51.2 (extracted),0.0,+7.6 (extracted),0,"0 (router), 0 (deck)",5320.2,:doc:`top_signoff`
+top route 15,top,"GDS, whole sign-off 6: SIGNOFF OPEN, 28 pass, the throughput goal open, recorded",+51.2 (extracted),0.0,+7.6 (extracted),0,"0 (router), 0 (deck)",5320.2,:doc:`top_signoff`

@@ -156,3 +156,59 @@ fails under any more; those rows were removed after the run.
    * - DRC classes beyond a stock block's
      - 4 (M6.W.2, V7.M7.EN.1, V0.M1.AUX.3, V4.S.1-2-3)
      - 2 (M6.W.2, V7.M7.EN.1)
+
+Top sign-offs 5 and 6 (route 15)
+--------------------------------
+
+Top route 15 is the layout of commit 7c58de6, with the lane of lane run 7 and the grid of route 14. Its whole sign-off
+ran twice. Sign-off 5 ran in a second working copy of the project whose build folder held no report of the lane's own
+run, so its levels check failed and the lanes counted with no power of their own (0 W each in the drop analysis, and
+66.2 mW for the top). Sign-off 6 ran with ``--record`` in the project's folder, beside the lane's report of run 7 on the
+same GDS, and every check passed but the throughput goal, which its pending row holds open.
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  electrical   13 of 13 items passed, 262 s
+   PASS  slack        36 of 36 items passed, 265 s
+   PASS  lvs          7 of 7 items passed, 436 s
+   PASS  power        4 of 4 items passed, 603 s
+           note: each nlf_lane counts with the 26.14 mW of its own run
+   PASS  ir           2 of 2 items passed, 751 s
+   PASS  mutants      2 of 2 items passed, 1138 s
+   PASS  drc          3 of 3 items passed, 1702 s
+   PASS  levels       1 of 1 items passed, 0 s
+   OPEN  goals        2 of 3 items passed, 0 s
+           fail bench_indices_per_kcycle: 31967 (at least 32000)
+   SIGNOFF OPEN nlf_top (not signed off): 28 passed; open: goals; not applicable: frozen, antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Sign-off 4 (route 13)
+     - Sign-off 6 (route 15)
+   * - Setup WNS at SS
+     - +57.2 ps (estimate)
+     - +51.8 ps (estimate)
+   * - Hold WNS at FF
+     - +8.1 ps
+     - +5.8 ps
+   * - IR drop, worst rail
+     - 1.80%, at the east lanes
+     - 1.45% on VSS (10.2 mV), 1.42% on VDD (9.9 mV), at the register files
+   * - Power
+     - 170.7 mW
+     - 170.7 mW
+   * - DRC classes beyond a stock block's
+     - 2 (M6.W.2, V7.M7.EN.1)
+     - 0
+   * - Verdict
+     - SIGNOFF FAIL, 27 passed
+     - SIGNOFF OPEN, 28 passed, the throughput goal open
+
+With the lanes loaded, the worst drop is the same as in sign-off 5 to the last digit, at the south and north register
+files, whose currents the sign-off takes from their Liberty views, so the lanes' own drop lies below it.
+
+The mutants check noted that it could not try its two survivors for equivalence, since its ABC step stopped on an
+assertion. Both survivors are the two that ``tb/README.rst`` lists as unreachable.

@@ -37,9 +37,11 @@ the routed layout reads:
            pass drop/VDD: 1.3943 % (at most 2), 9.76 mV at u_fifo.g_slice[4].u_regfile.u_ram (176.248, 16.944)
            pass drop/VSS: 1.3621 % (at most 2), 9.54 mV at u_fifo.g_slice[3].u_regfile.u_ram (167.888, 16.56)
 
-That run found no report of a lane run in the build, so it counted the lanes with no power of their own, and these
-figures leave out the lanes' current: the worst point lies at the south row of register files, where sign-off 3 had it
-at the east lanes (12.6 mV). The drop with every lane loaded at its own power is that of release 1.1 (below).
+That run found no report of a lane run in the build, so it counted the lanes with no power of their own (0 W each in
+its drop analysis), and these figures leave out the lanes' current. The worst point lies at the south row of register
+files, where sign-off 3 had it at the east lanes (12.6 mV). On route 15, with the same grid, the drop with every lane at
+its own 26.14 mW was 1.42% on VDD and 1.45% on VSS, still at the register files, and the same as with the lanes
+unloaded (Top: sign-off runs, sign-offs 5 and 6).
 
 Layout
 ------
