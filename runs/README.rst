@@ -31,7 +31,8 @@ its routes in :doc:`top_route`, flat timing of both levels in :doc:`top_flat_tim
 runs in :doc:`top_signoff`, and ``make signoff`` from a clean checkout in :doc:`release`. Route 13,
 on the revised floorplan, is recorded in :doc:`top_end_rows`, route 14 with the supply stacks redrawn to the deck's rules in
 :doc:`top_supply_stacks`, its scan order in :doc:`top_scan_order`, the lane's run
-6 in :doc:`lane_outline`, and the bench's throughput runs and idle-slot counts in :doc:`throughput`. A route's slack
+6 in :doc:`lane_outline`, and the bench's throughput runs, idle-slot counts and the expansion changes in
+:doc:`throughput`, with lane run 7 and top route 15 laid out from them (top sign-offs 5 and 6 in :doc:`top_signoff`). A route's slack
 is that of its global route on the router's estimates, its overflow counts the gcell edges over the
 capacity that the layer adjustments leave, and its markers are the router's faults after detailed
 routing. The final layout of route 12, extracted by OpenROAD, reads setup +44.7 ps at SS and hold +7.3 ps
