@@ -751,5 +751,6 @@ These parts of the hand-off and of the project's own checks are incomplete:
 * The DRC deck ran on a sample of windows (154 of the top's 768 in top sign-off 6 and 36 of the lane's
   156 in the sign-off of lane run 7), so the clean result covers that sample only. The markers of the
   rules that stock blocks break too (18 rules at the top, 12 in the lane) are not judged.
-* The figures above come from the project's own build of commit 7c58de6. Neither whole sign-off ran as a
-  release run.
+* The figures above come from the project's own build of commit 7c58de6. Release 1.1, ``make signoff`` on a
+  clean checkout of commit 3d20a31, wrote the same final DEF files and gave the same verdicts. ``signoff run
+  --release`` passed on the lane and was not run on the top, whose goal is open.

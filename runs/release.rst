@@ -1,6 +1,49 @@
 Release runs
 ============
 
+Release 1.1
+-----------
+
+``make signoff THREADS=8 SIGNOFF_JOBS=4`` ran on a clean clone of commit 3d20a31, with ``build`` a link to an empty
+folder, from 23:23 to 00:36 UTC (1 hour 13 minutes on 15 cores, shared with top sign-off 6 and other runs). It built
+both levels from their RTL, ran the project's own checks on the final layouts and then the whole sign-off of the lane
+and of the top. Its final DEFs are identical to those of lane run 7 and top route 15 in the project's own build (the
+same SHA-256), so the figures of those runs stand for the release.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - lane and top to GDS, views and hand-off
+     - done; top 32,130 cells, 0 router markers, lane taps within 0.9 ps at SS and FF
+   * - scan shift on the final netlists
+     - pass: both lane chains and all six top chains (chain 4: 8,435 flops)
+   * - four-state reset check, cell shares, floorplan check
+     - pass (lane utilization 51.88%, top hold buffers 1.22%, SLVT 0%)
+   * - bad inputs of the own checks
+     - each fails, as it must (scan shift, reset check, cell shares, flat timing without parasitics, clock figures,
+       unclocked clock pins, lane-tap spread against 0 ps)
+   * - flat timing, ``func``
+     - setup +33.2 ps at SS, hold +10.8 ps at FF, ``clk`` insertion 407.3 ps at SS (239.4 ps at FF), skew 53.2 ps
+   * - flat timing, ``shift``
+     - setup +85.6 ps at SS, hold +10.8 ps at FF, 0 of 28,168 clock pins without a clock
+   * - sign-off of ``nlf_lane``
+     - SIGNOFF PASS (28 passed)
+   * - sign-off of ``nlf_top``
+     - SIGNOFF OPEN: 28 passed; the goal ``bench_indices_per_kcycle`` (31,967) open on its pending row
+
+.. code-block:: text
+
+   SIGNOFF PASS nlf_lane: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   OPEN  goals        2 of 3 items passed, 0 s
+   SIGNOFF OPEN nlf_top (not signed off): 28 passed; open: goals; not applicable: lock, frozen, antenna, rebuilt, faults
+
+The clean clone has no specification lock beside it, so its lock check was not applicable; in the project's folder
+it passes (top sign-off 6). The run exited with status 0, as the own checks passed and the top's verdict is open rather
+than failed. ``signoff run --release`` ran on the lane of the project's own build (the same layout) and gave
+``SIGNOFF PASS nlf_lane: 29 passed``. It was not run on the top, whose goal is open.
+
 Release 1.0
 -----------
 
