@@ -42,7 +42,7 @@ set_timing_derate -late -cell_delay 1.10 $rams
 
 # core links from the top's distribution registers and to its receivers
 set core [at_mean_arrival clk]
-set core_inputs [get_ports {rst_n dist_win_valid dist_win_data* dist_vld_valid dist_vld_kind dist_vld_data* scan_in[0]}]
+set core_inputs [get_ports {rst_n dist_win_valid dist_win_data* dist_vld_valid dist_vld_kind dist_vld_first dist_vld_data* scan_in[0]}]
 set core_outputs [get_ports {dist_win_credit dist_vld_credit prog_* err_* scan_out[0]}]
 set_input_delay {*}$core -max 600 $core_inputs
 set_input_delay {*}$core -min 20 $core_inputs

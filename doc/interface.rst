@@ -523,10 +523,10 @@ load enable through its clock gate.
      - 1
      - out
      - One pulse for each window row entry freed
-   * - ``dist_vld_valid``, ``dist_vld_kind``, ``dist_vld_data``
-     - 1, 1, 64
+   * - ``dist_vld_valid``, ``dist_vld_kind``, ``dist_vld_first``, ``dist_vld_data``
+     - 1, 1, 1, 64
      - in
-     - Validity rows; kind 0 parent, 1 child
+     - Validity rows; kind 0 parent, 1 child; ``dist_vld_first`` marks row 0 of a beat
    * - ``dist_vld_credit``
      - 1
      - out
@@ -617,8 +617,15 @@ A window is five rows: a header row, then offset rows 1 to 4 with offsets ``4r-4
      - The chunk's last offset exceeds ``L`` (kind bit 2, for the window's last parent)
 
 Validity beats are numbered in the order the top sends them, separately for parent and child beats, from 0 after a
-reset and modulo 64. A beat is eight rows of 64 bits, row ``r`` holding bits ``64r+63:64r``, sent in order; the rows of
-one beat are not interleaved with another beat's. Beat ``s`` lands in slot ``s mod 32`` of the lane's tile.
+reset and modulo 64. A beat is up to eight rows of 64 bits, row ``r`` holding bits ``64r+63:64r``. Beat ``s`` lands in
+slot ``s mod 32`` of the lane's tile.
+
+The rows of a beat are sent in order. Row 0 is sent as soon as the beat is within the 32-beat limit below, and has
+``dist_vld_first`` set. The later rows follow as the windows dealt so far reach them, that is as they come to hold a
+parent of a dealt window or a child below the carry. Rows that no window of the chunk reaches may be left out, and no
+lane reads them. A lane writes a row with ``dist_vld_first`` set to row 0 of the next slot, unless its previous row
+filled a slot. Every row sent of a beat comes before any row of the next beat of its kind, while parent rows and child
+rows may alternate.
 
 A window is finished when its last slot has passed the validity intersect. ``prog_busy`` is 0 only when every window
 whose header the lane has acknowledged is finished. Otherwise ``prog_tag``, ``prog_pseq`` and ``prog_cseq`` are those

@@ -428,8 +428,8 @@ def sliced(case):
     case.random_chunk(20, uniform(rng, 90, 140), start=777, base=0x80000000)
 
     # The window of offset beat 32 spans two parent validity beats, and its long first list splits it, so
-    # its later parts read the first beat's last row after the second beat has landed. Parents 511 and
-    # 1023 differ, so a read from the wrong tile slot shows.
+    # its later parts read the first beat's last row after the second beat's first row has landed.
+    # Parents 511 and 1023 differ, so a read from the wrong tile slot shows.
     for lane in range(LANES):
         fill_to_lane(case, lane)
         # four windows and one parent beat, to start on an even slot
@@ -452,6 +452,27 @@ def sliced(case):
     case.read(0, REG_STATUS, 0x3, 0x7)
     case.send(beats[offset_positions[2]:])
     case.drain()
+
+    # Lane 3 is held until its window queue is full, so that its window of a short chunk waits ahead of
+    # its parent read while the next chunk's parent beat lands in the neighbouring tile slot. The empty
+    # lists bring lane 3 near its limit, and the parent bits of the short chunks' last windows alternate.
+    # It runs twice, with the parent beats one slot apart, since the stop falls at the same short chunk.
+    for shift in range(2):
+        fill_to_lane(case, 0)
+        if case.model.parent_beats % 2 != shift:
+            case.chunk(ChunkSpec(0, 0, 0, [0] * 50))
+        case.drain()
+        case.consumer(CONSUMER_READY)
+        case.stall(3, 3000)
+        case.chunk(ChunkSpec(0, 0, 0, [0] * (16 * 704)))
+        for number in range(8):
+            lengths = [rng.randrange(0, 3) for _ in range(47)] + [rng.randrange(1, 3) for _ in range(5)]
+            last_parents = 0x1F << 47 if number % 2 else 0
+            parent_bits = random_bits(rng, 52) & ~(0x1F << 47) | last_parents
+            case.chunk(ChunkSpec(200, case.next_base, 1, offsets_from_lengths(0, lengths), parent_bits=parent_bits))
+            case.next_base += 52
+        case.drain()
+
     case.check_registers()
     for tag in (0, case.model.chunks - 1, case.model.chunks - 3):
         case.check_descriptor(tag)

@@ -12,6 +12,7 @@ module nlf_lane (
   // validity rows from the distributor
   input  wire         dist_vld_valid,
   input  wire         dist_vld_kind,
+  input  wire         dist_vld_first,
   input  wire [63:0]  dist_vld_data,
   output wire         dist_vld_credit,
 
@@ -74,16 +75,18 @@ module nlf_lane (
   // rows wait by kind, because a row held up by a read of its own tile must not block writes to
   // the other tile. the eight credits are shared and either buffer can take all eight rows.
   wire        parent_head_valid;
+  wire        parent_head_first;
   wire [63:0] parent_head_data;
   wire        parent_head_pop;
   wire        parent_credit;
   wire        child_head_valid;
+  wire        child_head_first;
   wire [63:0] child_head_data;
   wire        child_head_pop;
   wire        child_credit;
 
   nlf_lane_input_buffer #(
-    .WIDTH(64),
+    .WIDTH(65),
     .DEPTH(8),
     .POINTER_BITS(3)
   ) u_parent_buffer (
@@ -91,15 +94,15 @@ module nlf_lane (
     .rst_n(rst_n),
     .scan_en(scan_en),
     .push_valid(dist_vld_valid && !dist_vld_kind),
-    .push_data(dist_vld_data),
+    .push_data({dist_vld_first, dist_vld_data}),
     .head_valid(parent_head_valid),
-    .head_data(parent_head_data),
+    .head_data({parent_head_first, parent_head_data}),
     .pop(parent_head_pop),
     .credit(parent_credit)
   );
 
   nlf_lane_input_buffer #(
-    .WIDTH(64),
+    .WIDTH(65),
     .DEPTH(8),
     .POINTER_BITS(3)
   ) u_child_buffer (
@@ -107,9 +110,9 @@ module nlf_lane (
     .rst_n(rst_n),
     .scan_en(scan_en),
     .push_valid(dist_vld_valid && dist_vld_kind),
-    .push_data(dist_vld_data),
+    .push_data({dist_vld_first, dist_vld_data}),
     .head_valid(child_head_valid),
-    .head_data(child_head_data),
+    .head_data({child_head_first, child_head_data}),
     .pop(child_head_pop),
     .credit(child_credit)
   );
@@ -148,9 +151,11 @@ module nlf_lane (
     .clk(clk),
     .rst_n(rst_n),
     .parent_row_valid(parent_head_valid),
+    .parent_row_first(parent_head_first),
     .parent_row_data(parent_head_data),
     .parent_row_pop(parent_head_pop),
     .child_row_valid(child_head_valid),
+    .child_row_first(child_head_first),
     .child_row_data(child_head_data),
     .child_row_pop(child_head_pop),
     .parent_request(parent_request),

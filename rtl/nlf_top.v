@@ -181,6 +181,9 @@ module nlf_top (
   wire [7:0]   chunk_tag;
   wire [5:0]   chunk_parent_beat;
   wire [5:0]   chunk_child_beat;
+  wire [14:0]  chunk_parent_position;
+  wire [14:0]  chunk_child_position;
+  wire         chunk_done;
   wire         split_busy;
   wire [5:0]   split_parent_beat;
   wire [5:0]   split_child_beat;
@@ -222,6 +225,9 @@ module nlf_top (
     .chunk_tag(chunk_tag),
     .chunk_parent_beat(chunk_parent_beat),
     .chunk_child_beat(chunk_child_beat),
+    .chunk_parent_position(chunk_parent_position),
+    .chunk_child_position(chunk_child_position),
+    .chunk_done(chunk_done),
     .split_busy(split_busy),
     .split_parent_beat(split_parent_beat),
     .split_child_beat(split_child_beat),
@@ -257,6 +263,7 @@ module nlf_top (
   // validity links
   wire [3:0]   dist_vld_valid;
   wire [3:0]   dist_vld_kind;
+  wire [3:0]   dist_vld_first;
   wire [255:0] dist_vld_data;
   wire [3:0]   dist_vld_credit;
   wire         broadcast_busy;
@@ -271,10 +278,15 @@ module nlf_top (
     .push_data(beat_data),
     .ready(validity_ready),
     .busy(broadcast_busy),
+    .parent_position(chunk_parent_position),
+    .child_position(chunk_child_position),
+    .chunk_done(chunk_done),
+    .split_busy(split_busy),
     .oldest_parent_beat(oldest_parent_beat),
     .oldest_child_beat(oldest_child_beat),
     .dist_vld_valid(dist_vld_valid),
     .dist_vld_kind(dist_vld_kind),
+    .dist_vld_first(dist_vld_first),
     .dist_vld_data(dist_vld_data),
     .dist_vld_credit(dist_vld_credit)
   );
@@ -452,6 +464,7 @@ module nlf_top (
     .dist_win_credit(dist_win_credit[0]),
     .dist_vld_valid(dist_vld_valid[0]),
     .dist_vld_kind(dist_vld_kind[0]),
+    .dist_vld_first(dist_vld_first[0]),
     .dist_vld_data(dist_vld_data[63:0]),
     .dist_vld_credit(dist_vld_credit[0]),
     .prog_hdr_ack(prog_hdr_ack[0]),
@@ -489,6 +502,7 @@ module nlf_top (
     .dist_win_credit(dist_win_credit[1]),
     .dist_vld_valid(dist_vld_valid[1]),
     .dist_vld_kind(dist_vld_kind[1]),
+    .dist_vld_first(dist_vld_first[1]),
     .dist_vld_data(dist_vld_data[127:64]),
     .dist_vld_credit(dist_vld_credit[1]),
     .prog_hdr_ack(prog_hdr_ack[1]),
@@ -526,6 +540,7 @@ module nlf_top (
     .dist_win_credit(dist_win_credit[2]),
     .dist_vld_valid(dist_vld_valid[2]),
     .dist_vld_kind(dist_vld_kind[2]),
+    .dist_vld_first(dist_vld_first[2]),
     .dist_vld_data(dist_vld_data[191:128]),
     .dist_vld_credit(dist_vld_credit[2]),
     .prog_hdr_ack(prog_hdr_ack[2]),
@@ -563,6 +578,7 @@ module nlf_top (
     .dist_win_credit(dist_win_credit[3]),
     .dist_vld_valid(dist_vld_valid[3]),
     .dist_vld_kind(dist_vld_kind[3]),
+    .dist_vld_first(dist_vld_first[3]),
     .dist_vld_data(dist_vld_data[255:192]),
     .dist_vld_credit(dist_vld_credit[3]),
     .prog_hdr_ack(prog_hdr_ack[3]),

@@ -4,9 +4,11 @@ module nlf_validity_tiles (
 
   // rows from the validity input buffers, one for each kind
   input  wire        parent_row_valid,
+  input  wire        parent_row_first,
   input  wire [63:0] parent_row_data,
   output wire        parent_row_pop,
   input  wire        child_row_valid,
+  input  wire        child_row_first,
   input  wire [63:0] child_row_data,
   output wire        child_row_pop,
 
@@ -46,9 +48,15 @@ module nlf_validity_tiles (
   assign parent_grant = parent_request && present(parent_written, parent_row);
   assign child_grant = child_request && present(child_written, child_row);
 
+  // The distributor leaves out the rows of a beat that no window needs, and marks row 0 of each
+  // beat. A marked row that finds the count inside a beat spends one cycle moving the count to the
+  // next slot, so that the write address stays the plain count. The rows skipped are never read.
+  wire parent_align = parent_row_valid && parent_row_first && parent_written[2:0] != 3'd0;
+  wire child_align = child_row_valid && child_row_first && child_written[2:0] != 3'd0;
+
   // a read takes the tile and the write waits in the buffer
-  wire parent_write = parent_row_valid && !parent_grant;
-  wire child_write = child_row_valid && !child_grant;
+  wire parent_write = parent_row_valid && !parent_grant && !parent_align;
+  wire child_write = child_row_valid && !child_grant && !child_align;
 
   assign parent_row_pop = parent_write;
   assign child_row_pop = child_write;
@@ -60,10 +68,14 @@ module nlf_validity_tiles (
       parent_written <= 9'd0;
       child_written <= 9'd0;
     end else begin
-      if (parent_write) begin
+      if (parent_align) begin
+        parent_written <= {parent_written[8:3] + 6'd1, 3'd0};
+      end else if (parent_write) begin
         parent_written <= parent_written + 9'd1;
       end
-      if (child_write) begin
+      if (child_align) begin
+        child_written <= {child_written[8:3] + 6'd1, 3'd0};
+      end else if (child_write) begin
         child_written <= child_written + 9'd1;
       end
     end

@@ -45,6 +45,9 @@ module nlf_window_dealer (
   output reg  [7:0]   chunk_tag,
   output wire [5:0]   chunk_parent_beat,
   output wire [5:0]   chunk_child_beat,
+  output wire [14:0]  chunk_parent_position,
+  output wire [14:0]  chunk_child_position,
+  output wire         chunk_done,
   output reg          split_busy,
   output wire [5:0]   split_parent_beat,
   output wire [5:0]   split_child_beat,
@@ -199,6 +202,9 @@ module nlf_window_dealer (
 
   assign chunk_parent_beat = parent_position[14:9];
   assign chunk_child_beat = child_position[14:9];
+  assign chunk_parent_position = parent_position;
+  assign chunk_child_position = child_position;
+  assign chunk_done = !chunk_open || last_seen;
   assign split_parent_beat = split_parent_position[14:9];
   assign split_child_beat = split_child_position[14:9];
 
