@@ -112,14 +112,16 @@ $(TOP)/2_floorplan.odb: $(TOP)/synth/synth.v $(LANE)/views/nlf_lane.lef $(nlf_to
 $(TOP)/3_scan.odb: $(TOP)/2_floorplan.odb flow/scan_swap.tcl
 	$(call layout,nlf_top,scan_swap,3_scan,DB_IN=$<)
 
+TOP_PLACE_DENSITY ?= 0.65
+
 $(TOP)/4_gplace.odb: $(TOP)/3_scan.odb flow/global_place.tcl
-	$(call layout,nlf_top,global_place,4_gplace,DB_IN=$< PLACE_DENSITY=0.65)
+	$(call layout,nlf_top,global_place,4_gplace,DB_IN=$< PLACE_DENSITY=$(TOP_PLACE_DENSITY))
 
 $(TOP)/5_stitch.odb: $(TOP)/4_gplace.odb flow/top_stitch.tcl flow/scan_stitch.tcl
 	$(call layout,nlf_top,top_stitch,5_stitch,DB_IN=$<)
 
 $(TOP)/6_place.odb: $(TOP)/5_stitch.odb flow/legalize.tcl
-	$(call layout,nlf_top,legalize,6_place,DB_IN=$< PLACE_DENSITY=0.65)
+	$(call layout,nlf_top,legalize,6_place,DB_IN=$< PLACE_DENSITY=$(TOP_PLACE_DENSITY))
 	cat $(TOP)/reports/6_place.txt
 
 $(TOP)/6_place.v $(TOP)/6_place.def: $(TOP)/6_place.odb
