@@ -17,29 +17,49 @@ module nlf_window_serializer (
   reg [2:0]   credits;
   reg [2:0]   rows_left;
   reg [511:0] offsets;
+  reg         header_pending;
+  reg [127:0] header_held;
 
+  // A window is taken while the last row of the one before goes out, and its header waits a cycle in
+  // a register of its own.
   wire has_credit = credits != 3'd0;
+  wire waiting = header_pending;
+  wire send_header = header_pending && has_credit;
   wire send_row = (rows_left != 3'd0) && has_credit;
-  wire spend = load || send_row;
+  wire direct_load = load && (rows_left == 3'd0);
+  wire early_load = load && (rows_left != 3'd0);
+  wire spend = direct_load || send_row || send_header;
 
-  assign ready = (rows_left == 3'd0) && has_credit;
-  assign busy = (rows_left != 3'd0) || (credits != 3'd4);
+  assign ready = has_credit && !waiting && (rows_left <= 3'd1);
+  assign busy = (rows_left != 3'd0) || waiting || (credits != 3'd4);
 
   always @(posedge clk) begin
     if (!rst_n) begin
       credits <= 3'd4;
       rows_left <= 3'd0;
+      header_pending <= 1'b0;
       dist_win_valid <= 1'b0;
     end else begin
       credits <= credits - {2'd0, spend} + {2'd0, dist_win_credit};
       dist_win_valid <= spend;
-      if (load) begin
+      if (direct_load || send_header) begin
         rows_left <= 3'd4;
+      end else if (early_load) begin
+        rows_left <= 3'd0;
       end else if (send_row) begin
         rows_left <= rows_left - 3'd1;
       end
+      if (early_load) begin
+        header_pending <= 1'b1;
+      end else if (send_header) begin
+        header_pending <= 1'b0;
+      end
     end
   end
+
+  // offset row r carries offsets 4r-4 to 4r-1
+  wire [1:0]   row = 2'd0 - rows_left[1:0];
+  wire [127:0] next_row = offsets[128*row +: 128];
 
   wire offsets_clk;
 
@@ -54,9 +74,18 @@ module nlf_window_serializer (
     offsets <= load_offsets;
   end
 
-  // offset row r carries offsets 4r-4 to 4r-1
-  wire [1:0]   row = 2'd0 - rows_left[1:0];
-  wire [127:0] next_row = offsets[128*row +: 128];
+  wire held_clk;
+
+  nlf_clock_gate u_held_gate (
+    .clk(clk),
+    .enable(early_load),
+    .test_enable(scan_en),
+    .gated_clk(held_clk)
+  );
+
+  always @(posedge held_clk) begin
+    header_held <= load_header;
+  end
 
   wire row_clk;
 
@@ -68,7 +97,13 @@ module nlf_window_serializer (
   );
 
   always @(posedge row_clk) begin
-    dist_win_data <= load ? load_header : next_row;
+    if (direct_load) begin
+      dist_win_data <= load_header;
+    end else if (send_header) begin
+      dist_win_data <= header_held;
+    end else begin
+      dist_win_data <= next_row;
+    end
   end
 
 endmodule
