@@ -112,7 +112,9 @@ $(TOP)/2_floorplan.odb: $(TOP)/synth/synth.v $(LANE)/views/nlf_lane.lef $(nlf_to
 $(TOP)/3_scan.odb: $(TOP)/2_floorplan.odb flow/scan_swap.tcl
 	$(call layout,nlf_top,scan_swap,3_scan,DB_IN=$<)
 
-TOP_PLACE_DENSITY ?= 0.65
+# The top is placed at 0.55. At 0.65 its link logic in the spine's middle crowded M3 over the
+# global router's capacity at four gcell edges, and at 0.58 one edge beside a lane's pins was left.
+TOP_PLACE_DENSITY ?= 0.55
 
 $(TOP)/4_gplace.odb: $(TOP)/3_scan.odb flow/global_place.tcl
 	$(call layout,nlf_top,global_place,4_gplace,DB_IN=$< PLACE_DENSITY=$(TOP_PLACE_DENSITY))
