@@ -17,7 +17,9 @@ add_pdn_stripe -grid top -layer M5 -width 0.312 -spacing 0.072 -pitch 2.976 -off
 add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.6 -pitch 16.0 -offset 4.0
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.6 -pitch 16.0 -offset 4.0
 add_pdn_connect -grid top -layers {M1 M2}
-add_pdn_connect -grid top -layers {M2 M5}
+# Rails join the straps through two columns of cuts. Arrays across the whole strap left M3 no track
+# under the straps, and the global router's last overflowing edges in the spine stood on those columns.
+add_pdn_connect -grid top -layers {M2 M5} -max_columns 2
 
 # Stacks from M5 to M8 take at most six rows of cuts at a 0.098 um pitch, so that their landing piece
 # on M6 is 0.544 um tall (an odd multiple of 32 nm, as the deck wants, and the widest M6 of the
