@@ -32,7 +32,14 @@ if {$::env(ROUTE_STEP) eq "global"} {
 
   # repair on the global routes, which are updated for the changed nets
   global_route -start_incremental
+
+  # The functional constraints hold scan_en at 0, and the repair passes over a constant net, so the scan
+  # enable's tree is repaired with that hold lifted. Left alone, its net to the lanes' buffers reached
+  # 852 ps (top route 14) and 354 ps (top route 17) at SS, over the 320 ps limit.
+  unset_case_analysis [get_ports scan_en]
   repair_design
+  set_case_analysis 0 [get_ports scan_en]
+
   repair_timing -setup -setup_margin 5
   hold_repair 5
   detailed_placement
