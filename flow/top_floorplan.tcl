@@ -117,7 +117,9 @@ set table [get_full_name [lindex $tables 0]]
 # spine and the lane gaps take the rest: escape channels wider than the rows need would hold row pieces
 # that no strap reaches once the channels are cleared.
 set row_width [expr {ceil(max($south_row, $north_row) / 0.432) * 0.432}]
-set row_west [expr {$spine_west + ($spine - $row_width) / 2 + $lane_gap}]
+# The centring keeps the rows on the 0.432 um step: a spine of 64.800 um put them half an M5 pitch off,
+# and the router left 813 faults at the register files' M4 pins (top route 17, first floorplan).
+set row_west [expr {$spine_west + floor(($spine - $row_width) / 2 / 0.432 + 1e-6) * 0.432 + $lane_gap}]
 set south_escape [expr {($row_width - 2 * $lane_gap - 5 * $regfile_width) / 3}]
 set north_escape [expr {($row_width - 2 * $lane_gap - 3 * $regfile_width - $table_width) / 2}]
 proc on_row {y} {
