@@ -134,7 +134,10 @@ Review of the revised plan
 The plan as revised after the first full layout of both levels was reviewed in the same way: one pass worked cases
 through the changed parts and recomputed their budgets (P1 to P5), and the dealing rule that P4 asked for was then
 given to a reviewer with no part in it before it was built (D1 to D4). The rule's trial is described in the Design
-plan (Throughput).
+plan (Throughput). Two later rules that keep rotation and pass over a lane that is ahead were reviewed in the same
+way before their layout: a first form that compared each lane only with the one after it (D5 to D7), and a second
+that measured each lane against the least loaded one and fell back to the next lane (D8 to D11). Both were built as
+trials, and the design keeps rotation.
 
 .. list-table::
    :header-rows: 1
@@ -170,10 +173,12 @@ plan (Throughput).
      - Chunks of 176 parents at three children a list have 12 windows, lane 3 always gets the one-parent window, and
        the block gives 29.3 indices a cycle (240 parents: 30.0).
      - Serious
-     - Not built in this release. A rule that deals each window to the lane of least cost was written, reviewed (D1
-       to D4) and built as a trial of the distributor alone, but D3 shows that the validity link, not the dealing,
-       bounds these chunk lengths. Listed as open.
-     - The throughput runs at fixed chunk lengths (Testbench)
+     - Partly. Validity rows are sent on demand (D3) and the window link takes the next window during the last row
+       of the one before, so 176 parents give 29,446 and 240 give 30,115 indices per 1,000 cycles, at the rotation
+       limit. Three dealing rules were built as trials (D1 to D11) and none is in the design: each moves windows off
+       rotation, which costs window-link waits where the distributor's beat rate is nearly the limit. Listed as
+       open.
+     - The throughput runs at fixed chunk lengths and patterns (Testbench)
    * - P5
      - A lane at a 15,200 um2 ceiling gave a die over a 76,000 um2 ceiling, and one spine end must hold five memories
        abreast with escape channels.
@@ -199,13 +204,56 @@ plan (Throughput).
      - Every lane takes every validity beat as eight rows of a 64-bit link, so chunks of 176 parents need 24 rows a
        chunk per lane against 16.5 cycles of slots: at most 22 indices a cycle under any dealing rule (240 parents: 30).
      - Serious
-     - None in the design: the validity link stays 64 bits wide and sends every row. Sending only the rows that the
-       dealt windows reach brought 176 parents to 29.3 in a trial whose top did not reach zero overflow at global
-       route. The limit is stated in the plan (Throughput) and listed as open.
+     - The top sends only the rows that the dealt windows reach (12 rows a lane at 176 parents). Its larger top
+       reaches zero overflow at global route with a placement density of 0.55.
      - The throughput runs at fixed chunk lengths
    * - D4
      - The rule did not say when the consumer clears its loads, and the outputs cannot show a core reset.
      - Minor
      - The consumer clears its state and drops any partly read window at the end of a core reset.
      - The trial's own bench (not in the project)
-
+   * - D5
+     - Comparing each lane only with the one after it locks: with chunks of 47 parents (windows of 45, 48 and 144
+       children) every 144-child window goes to lanes 0 and 1, 26.3 indices a cycle against 31.9 in rotation.
+     - Serious
+     - In the second form a lane is ahead when it exceeds any other lane by more than 64.
+     - The second form's model test (trial, not in the project)
+   * - D6
+     - In the same pattern one lane's lead grows without bound and passes the 16-bit compare after 3,638 windows.
+     - Minor
+     - In the second form each pair's difference is kept within 511 either way.
+     - Not covered (trial)
+   * - D7
+     - Each pass brings the other lanes round after three deals, and the distributor then waits for their window
+       links: worse than rotation at 78 of 1,200 chunk lengths, 27.75 against 28.75 at 115 parents (the reviewer's
+       model, with a lane taking a window five cycles after its last).
+     - Serious
+     - The window link takes the next window during the last row of the one before. A full window entry for each
+       lane (640 flops) was suggested and does not fit under the die's ceiling.
+     - The fixed-length runs of the trial
+   * - D8
+     - At 176 parents five back-to-back windows put two on one lane, so the window links bound the block at 29.3
+       under any rule, and the rule gave 28.0 (the reviewer's model).
+     - Serious
+     - The design keeps rotation with the window link change (29,446 at 176 parents).
+     - ``+test=fixed176``
+   * - D9
+     - Falling back to lane ``L+1`` when all three are ahead locks the 100-child windows of 40-parent chunks (100, 32
+       and 16 children) onto one lane: 12.4 indices a cycle against 24.6 in rotation.
+     - Serious
+     - In the trial's last RTL the fallback is the least loaded of the three lanes.
+     - Not covered: the trial's model and cases did not reach a passing bench
+   * - D10
+     - Two windows to one lane within four deals cost more than the balance gains where the beat rate is nearly the
+       limit: 48 to 63, 80 to 95, 112 to 127, 144 to 157 and 176 to 191 parents, by up to 9.6% (the reviewer's model).
+     - Serious
+     - None that fits the die: a full window entry for each lane's link was suggested. This finding kept the rules
+       out of the design.
+     - The reviewer's model only
+   * - D11
+     - The choice from leads over the least lane (add, least of four, subtract, limit, compare, pick) misses 1 GHz at
+       SS, and the top's placement showed -123 ps on the distributor's lane register.
+     - Minor
+     - The trial's last RTL keeps the six pairwise differences, so one add and a compare come before the choice, and
+       the same sums are the update (setup +56 ps at SS on its routed top).
+     - The trial's layout

@@ -27,8 +27,8 @@ partition ``nlf_lane`` sit at the corners.
      - 128 beats of 512 bits in eight two-port register files, with the beat kind and flags in flops beside them
    * - Distributor
      - top
-     - Chunk tags, the carry, window headers and splitting, round-robin dealing, validity broadcast, credits and the
-       release of tile slots and tags
+     - Chunk tags, the carry, window headers and splitting, dealing, validity rows, credits and the release of tile
+       slots and tags
    * - Descriptor table
      - top
      - 256 descriptors by chunk tag, for the error record and register reads
@@ -71,6 +71,8 @@ The distributor turns each offset beat into a window: a header row and four rows
 parent, the validity beat numbers and bit positions of its first parent and first child, and the flags of the checks
 that need the previous beat or the child length. A lane therefore needs no per-chunk state. Windows go to the lanes in
 rotation, so the consumer can restore child order by taking windows in the same rotation.
+A lane's serializer takes its next window in the cycle that the last row of the window before goes out, so a link
+carries windows back to back.
 
 A window with more than 2,048 children is dealt as several windows over consecutive ranges of 2,048. A range of 2,048
 children spans at most five child validity beats, so four lanes working on one long list use at most 20 of the 32 tile
@@ -82,8 +84,9 @@ one, so the six-bit beat numbers compare without ambiguity.
 Validity tiles
 ~~~~~~~~~~~~~~
 
-Each validity beat goes to every lane, as eight 64-bit rows on the lane's validity link, and lands in slot ``s mod 32``
-of the lane's parent or child tile. The distributor sends a beat only when it is less than 32 beats ahead of the oldest
+Each validity beat goes to every lane on the lane's 64-bit validity link and lands in slot ``s mod 32`` of the lane's
+parent or child tile. The top holds two beats of each kind and sends a beat's rows as the dealt windows reach them, so
+rows that no window of the chunk needs are never sent. The distributor sends a beat only when it is less than 32 beats ahead of the oldest
 beat still needed. That is the oldest of the lanes' reported needs (each lane reports the tag and beat numbers of its
 oldest unfinished window), the windows on their way to a lane, and the windows not yet dealt. A lane with no window on a
 beat needs nothing from it, so it holds no slot.
@@ -136,12 +139,12 @@ list a window of 16 parents holds about 48 children and keeps a lane busy for si
 window link carries the five rows of its next window. The window queue's two SRAMs see three writes and three reads a
 window.
 
-Every lane receives every validity beat, so each validity link carries the rows of the whole block's windows. With
-chunks of 40 to 600 parents and lists of 0 to 7 children, as in the power workload, the partly used beats at the chunk
-ends bring the average to about 1.5 rows a window. Four windows of about 55 children are dealt in the seven cycles a
-lane spends on one, so each validity link carries about 0.85 rows a cycle and the input port needs about 0.7 beats a
-cycle. In each lane the child tile then takes 0.60 writes and 0.26 reads a cycle, and the parent tile 0.24 writes and
-0.18 reads.
+Every lane receives the rows of the block's windows, so each validity link carries the rows that the whole block
+needs. With chunks of 40 to 600 parents and lists of 0 to 7 children, as in the power workload, that is about 1.1 rows
+a window (2,495 rows on each link for 2,190 windows in the workload run). Four windows of about 55 children are dealt in
+the seven cycles a lane spends on one, so each validity link carries about 0.65 rows a cycle and the input port needs
+about 0.7 beats a cycle. The tiles' access rates were planned with eight rows a beat (the child tile 0.60 writes and 0.26 reads a
+cycle, the parent tile 0.24 writes and 0.18 reads), and the writes are fewer with rows on demand.
 
 Reads win over writes, because a read that waits stalls the lane's output. The rows of the two kinds are therefore held
 in separate buffers at the lane end, so that a row waiting for its own tile never holds up a row of the other kind.
@@ -188,29 +191,28 @@ across both levels. ``ring_clk`` has its own tree from the north edge.
 Short chunks and the dealing of windows
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Every validity beat goes to every lane as eight rows of the 64-bit validity link, one row a cycle, whatever part of the
-beat the chunk uses. A chunk of 176 parents at three children a list has one parent beat and two child beats, 24 rows
-for each lane against 528 children, so no dealing rule can give more than 22.0 indices a cycle (240 parents: 30.0).
-Strict rotation adds a second loss at window counts that are a multiple of four, since one lane always gets the
-chunk's short last window.
+When every validity beat went to every lane as eight rows, whatever part of the beat the chunk used, a chunk of 176
+parents at three children a list (one parent beat and two child beats) put 24 rows on each link against 528 children,
+so no dealing rule could give more than 22.0 indices a cycle (240 parents: 30.0). With rows on demand such a chunk
+needs 12 rows a link (240 parents: 16).
 
-A rule that deals each window to the lane of least cost was written and reviewed (Design review, D1 to D4). A lane's
-cost grows by a window's slots, but by at least 40 (the five cycles of its window writes), with a bounded lead of
-writes over slots, and the consumer can follow it by counting ``keep`` bits. Built as a trial in the distributor and
-run with a consumer that follows it, it gave 21.7 indices a cycle at 176 parents (rotation 21.7), 28.6 at 240
-(rotation 29.4) and 30.2 at 304 (rotation 29.9), and dealt about 23% of the windows to the lane of the window before,
-where the distributor waits for that lane's window link. The release keeps strict rotation. The change that lifts
-the short-chunk limit is to send only the rows of a validity beat that the dealt windows reach (12 rows at 176 parents,
-16 at 240), which also cuts the child tile's writes. Tried in the RTL with a new lane input that marks a beat's first
-row, it brought 176 parents to the rotation limit of 29.3 indices a cycle, but its larger top left 2 to 4 gcell edges
-over the global router's capacity, so it is not in the design (Throughput: fixed chunk lengths and idle slots).
+Strict rotation adds a loss at window counts that are a multiple of four, since one lane always gets the chunk's short
+last window (29.3 indices a cycle at 176 parents and 30.0 at 240). A rule that deals each window to the lane of least
+cost was written and reviewed first (Design review, D1 to D4). Built as a trial, it dealt about 23% of the windows to
+the lane of the window before, where the distributor waits for that lane's window link, and it gave 28.6 indices a
+cycle at 240 parents against rotation's 29.4. Rules that keep rotation and pass over a lane that is ahead were then
+written, reviewed (Design review, D5 to D11) and built as trials, and the design keeps rotation. The distributor takes
+one beat a cycle and each window link one window in five cycles, and any rule that moves windows off rotation can put
+two windows on one lane within four deals. Where the beat rate is nearly the limit, that costs more than the balance
+gains: a chunk of 176 parents is 16 beats for 528 children, so 32 indices a cycle would need a beat in 97% of cycles.
+The figures are in the record of the throughput runs (Throughput: fixed chunk lengths and idle slots).
 
 Floorplan
 ---------
 
-The die is a rectangle of 315.792 by 238.986 um (1.32 to 1), long east-west. The lanes sit at the corners:
+The die is a rectangle of 321.408 by 238.986 um (1.34 to 1), long east-west. The lanes sit at the corners:
 ``u_lane0`` north-west in R0, ``u_lane1`` north-east in MY, ``u_lane2`` south-west in MX and ``u_lane3`` south-east in
-R180, each mirrored so that its pin edge faces the spine. The spine, 59.184 um wide, runs the full height. The
+R180, each mirrored so that its pin edge faces the spine. The spine, 64.800 um wide, runs the full height. The
 horizontal arm of the cross is a plain channel of 9.99 um between the north and south lanes. It holds the H-tree bar and
 its buffers and no logic.
 
@@ -220,9 +222,11 @@ The register files and the descriptor table stand in two rows at the spine's end
 its M2, M4 and M6 tracks for those wires and the staging FIFO's buses run north and south to the files. The south row
 holds five register files and the north row three with the descriptor table, near the ring and scan pins. Files stand
 back to back in pairs, and each pin edge faces an escape channel of at least 4 um, which no supply stack enters. Each
-row stands 2.5 um clear of the lanes' edges, where the lanes' reset, ring and scan pins sit. The spine's width is set
-by the south row: 2 x 2.5 um of clearance, five files of 8.36 um and three channels, rounded up to the 0.432 um step of
-the cell sites and the M5 pitch. Error collection and the ring node sit at the north end. The input register and the
+row stands 2.5 um clear of the lanes' edges, where the lanes' reset, ring and scan pins sit. The south row needs
+2 x 2.5 um of clearance, five files of 8.36 um and three channels, 59.184 um once rounded up to the 0.432 um step of
+the cell sites and the M5 pitch. The top's cells need more since validity rows on demand and the window link change
+(Throughput), so the spine's width is set by them (Outline at RTL freeze) and the rows stand centred
+in it. Error collection and the ring node sit at the north end. The input register and the
 west lanes' distribution registers sit in the spine's west half, and the east lanes' in its east half, each beside its
 lane's pins.
 
@@ -299,7 +303,7 @@ Sizes
      - 1,128 on 239 um of M6
    * - Die
      - two lanes and the spine across, two lanes and the channel down
-     - 315.792 x 238.986 um
+     - 321.408 x 238.986 um
 
 Outline at RTL freeze
 ~~~~~~~~~~~~~~~~~~~~~
@@ -327,25 +331,30 @@ are at 52.1% and 51.9%.
      - 128.304 x 114.480 um (424 rows)
      - 14,688.2 um2, ceiling 15,000
    * - Spine
-     - 59.184 um wide, full height
+     - 64.800 um wide, full height
      -
    * - Channel
      - 9.99 um (37 rows) between the north and south lanes
      -
    * - Die (``nlf_top``)
-     - 315.792 x 238.986 um
-     - 75,469.9 um2, ceiling 77,000
+     - 321.408 x 238.986 um
+     - 76,812.0 um2, ceiling 77,000
 
 A change to the RTL after the freeze needs a reason from a report, a review finding or a failing test, and is recorded
-with it. The two expansion changes for the workload's idle slots are the only one so far (Throughput: fixed chunk
-lengths and idle slots). They grew the lane by 0.432 um in width.
+with it. Four changes for the idle slots of the workload and of the fixed chunk lengths have been made (Throughput:
+fixed chunk lengths and idle slots): two in the expansion, which grew the lane by 0.432 um in width, validity rows on
+demand, which added the lane input ``dist_vld_first`` and left the lane's outline as it was, and the window link
+change in the top. The last two grew the top's synthesized cells from 4,747.5 to 5,481.9 um2 with scan, and the
+spine from 59.184 to 64.800 um. The die then stands 188 um2 under its ceiling.
 
 Power
 -----
 
 Lanes carry M1 and M2 rails and M5 straps, with their supply pins on M5. The top carries M1 and M2 rails and M5 straps in
 the spine and channel (0.312 um wide, in pairs every 2.976 um), and an M8 and M9 mesh of 1.6 um straps in pairs every
-16 um over the whole die. Each lane has M8 pairs of its own (0.96 um straps every 16 um), one of them across the middle
+16 um over the whole die. The rails join the M5 straps through stacks of two columns of cuts. Stacks across the whole
+strap left M3 no track under the straps, and with the larger top the global router's last overflowing edges stood on
+those columns. Each lane has M8 pairs of its own (0.96 um straps every 16 um), one of them across the middle
 of its M5 supply pins. Via stacks join M5 to M8 with at most six rows of cuts, so that each stack's landing piece on M6
 is 0.544 um tall, an odd multiple of 32 nm as the deck's M6 width rule wants, and every V7 cut has 11 nm of M7 beyond
 its ends.

@@ -104,8 +104,8 @@ the validity broadcast mostly causes, need more validity-link bandwidth.
 Changes for the idle slots
 --------------------------
 
-Three changes followed the counts above, each at its own cause. The two in the expansion are in the design, and the
-third is a trial. All figures are Verilator runs with all outputs ready, the idle slots from the monitor.
+Five changes followed the counts above, each at its own cause. Four are in the design, and the dealing rule is a
+trial. All figures are Verilator runs with all outputs ready, the idle slots from the monitor.
 
 Reload copy in the expansion
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -127,8 +127,8 @@ waits. A record that closes in the beat is taken and never stored, and one that 
 window at its offset, as a waiting window does. Alone, this change turns most late records into two-end beats followed
 by a reload cycle.
 
-Validity rows on demand (trial)
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Validity rows on demand
+~~~~~~~~~~~~~~~~~~~~~~~
 
 Every validity beat went to every lane as eight rows, so the workload's covered span put 3,166 rows on each link, and
 a validity beat waiting for room in the broadcast held the offset beats behind it. More room alone did not help: with
@@ -167,115 +167,135 @@ slot (Interface specification, Lane partition). The workload now needs 2,496 row
      - 29,346
      - 30,108
 
+A first layout of this change left 2 to 4 gcell edges over the global router's capacity, and it was kept out of
+release 1.1. It is in the design since top route 16, whose placement density and supply stacks cleared them
+(Top routes 16 and 17 and lane run 8).
+
+Window link
+~~~~~~~~~~~
+
+With rows on demand the distributor still waited on the lanes' window links (``credit_laneN`` in the monitor's
+distributor line, 226 cycles of 2,046 at 176 parents). A window is five rows on the link, one a cycle, and a lane's
+serializer took the next window only after the last row of the one before, so four windows dealt in four cycles held
+the fifth for a cycle. The serializer now takes the next window in the cycle that the last row of the one before goes
+out, and holds its header for one cycle in a register of its own (128 flops a lane). The rows on the link and their
+credits are unchanged, so the lane sees the same row stream. Taking it two rows early (a second 128-bit register for
+the last row) gave more at the short chunk lengths, but its larger top needed a spine of 66.528 um and a die of
+77,225 um2, over the ceiling of 77,000 um2, so it is not in the design.
+
+Dealing that passes a lane over (trial)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Once the links kept up, the lane that gets the short last window of every chunk was left: at 176 parents the monitor
+counted 4,970 idle slots on lane 3 and none on lanes 1 and 2, and at 240 parents 3,612 on lane 3. Rules that keep
+rotation but pass over a lane whose load is ahead were tried, the consumer following them from the ``keep`` bits of
+the windows it has taken. Each form was reviewed before its layout by a reviewer with no part in it (Design review,
+D5 to D11).
+
+The first form passed over the next lane when its load led the lane after it by more than 64 slots. It gave 30,236 at
+176 parents, 31,265 at 240, 31,872 at 208 and 31,998 on the workload, but it locks onto two lanes for chunks of 47
+parents whose windows hold 45, 48 and 144 children (D5), and each pass makes the other lanes come round after three
+deals, so the distributor waits on their links (D7). The second form measured each lane against the least loaded one
+and dealt to the next lane when the three after the current one were all ahead. That fallback locks onto one lane for
+chunks whose windows hold 100, 32 and 16 children (D9), and its lead update with the choice behind it left the
+distributor's lane register at -123 ps at placement (D11). Its last RTL falls back to the least loaded of the three
+and keeps six pairwise differences within 511 either way. That top was routed (die 76,915.3 um2, setup +56.4 ps at
+SS, hold +8.6 ps at FF, 0 router markers), but the reference model and case files for it did not reach a passing bench
+in the time given, and the second review found, in its own model of the distributor, that at lengths where the
+beat rate is nearly the limit any such rule can lose to rotation (D8, D10). The design therefore keeps rotation. The last RTL and its specification
+text are kept as ``runs/trials/dealing_rule.patch`` (against commit a6f9db6).
+
 Figures
 ~~~~~~~
 
 .. list-table::
    :header-rows: 1
 
-   * - Figure
-     - Release 1.0
-     - Reload copy
-     - Late record
-     - Both expansion changes (design)
-     - Rows on demand
-     - All three
-   * - ``indices_per_kcycle``, workload
-     - 31,949
-     - 31,960
-     - 31,952
+   * - Run
+     - Expansion changes
+     - With rows on demand
+     - With the window link change (design)
+     - First form of the dealing rule (trial)
+   * - ``workload``
      - 31,967
-     - 31,970
      - 31,989
-   * - Idle slots, workload
-     - 189
-     - 149
-     - 176
-     - 120
-     - 109
-     - 39
+     - 31,995
+     - 31,998
+   * - ``fixed160``
+     - 30,007
+     - 30,010
+     - 31,905
+     - 31,905
    * - ``fixed176``
      - 22,055
-     - 22,055
-     - 22,055
-     - 22,055
-     - 29,346
      - 29,348
+     - 29,446
+     - 30,236
+   * - ``fixed192``
+     - 24,060
+     - 30,323
+     - 31,902
+     - 31,902
+   * - ``fixed200``
+     - 25,061
+     - 31,578
+     - 31,991
+     - 31,991
+   * - ``fixed208``
+     - 26,058
+     - 30,093
+     - 30,100
+     - 31,872
    * - ``fixed240``
      - 30,021
-     - 30,021
-     - 30,021
-     - 30,021
      - 30,108
-     - 30,108
+     - 30,115
+     - 31,265
+   * - ``fixed256``
+     - 31,365
+     - 31,919
+     - 31,978
+     - 31,978
+   * - ``long_indices_per_kcycle``
+     - 32,000
+     - 31,996
+     - 31,996
+     - 32,000
    * - ``first_index_latency``
      - 16
      - 16
      - 16
      - 16
-     - 16
-     - 16
 
-.. list-table:: Idle slots of the workload by cause
-   :header-rows: 1
-
-   * - Cause
-     - Release 1.0
-     - All three
-   * - Next window dealt late: validity beat waiting for broadcast room
-     - 45
-     - 0
-   * - Next window dealt late: distributor busy with the beats ahead
-     - 40
-     - 18
-   * - Next window dealt late: no beat at the input
-     - 4
-     - 4
-   * - Empty expansion cycle after a beat closed by its second window end
-     - 40
-     - 0
-   * - Beat closed by its second window end
-     - 10
-     - 17
-   * - Next record completed in the cycle the window closed
-     - 34
-     - 0
-   * - Child bits of a present row not yet streamed
-     - 16
-     - 0
+The first column's fixed-length figures are those of release 1.0's RTL in the first table, since the expansion
+changes do not touch the validity link that bounds them. With the serializer taking its window two rows early the
+first form gave 30,991 at 176 parents and 31,409 at 240, but that top needed a die over the ceiling.
 
 .. code-block:: text
 
-   IDLE lane 0 cycles 3736 children 29876 idle 12: two_ends 12
-   IDLE lane 1 cycles 3736 children 29888 idle 0:
-   IDLE lane 2 cycles 3736 children 29886 idle 2: two_ends 2
-   IDLE lane 3 cycles 3736 children 29863 idle 25: two_ends 3 deal_input 4 deal_stream 18
-   IDLE total cycles 3736 children 119513 idle 39
+   IDLE lane 0 cycles 3733 children 29852 idle 12: two_ends 12
+   IDLE lane 1 cycles 3733 children 29864 idle 0:
+   IDLE lane 2 cycles 3733 children 29862 idle 2: two_ends 2
+   IDLE lane 3 cycles 3733 children 29863 idle 1: deal_input 1
+   IDLE total cycles 3733 children 119441 idle 15
 
-With both expansion changes the workload gives 31,967, and 120 idle slots are left: the late deals (89), the two-end
-rule (15) and child bits not yet streamed (16). With all three it gives 31,989 against the goal of 32,000, which needs
-no idle slot at all in the covered cycles. Of the 39 left, 17 come from the output encoding, whose beats hold at most
-two window ends (Interface specification, Output streams), 4 from cycles with no beat at the input, and 18 from lane
-3's next window dealt while the distributor was busy with the beats ahead. At 176 parents a lane takes 12 rows a chunk
-instead of 24 with the third change, so that run reaches the rotation limit of the design plan (29.3) instead of the
-link's 22.0. The long run then gives 31,996 (32,000 before), since rows of the long lists arrive a little later behind
-the link's credit waits.
+With the four changes of the design the workload gives 31,995 against the goal of 32,000, which needs no idle slot at
+all in the covered cycles. Of the 15 left, 14 come from the output encoding, whose beats hold at most two window ends
+(Interface specification, Output streams), and 1 from a cycle in which the distributor had no beat at its input.
 
-Layout of the changes
-~~~~~~~~~~~~~~~~~~~~~
+At 176 and 240 parents the rotation limit stands, and the distributor is busy in most cycles:
 
-The expansion changes add no logic ahead of the output, skid or encode registers. The select of the active window's
-229 data registers now comes from the waiting window's 13-bit add and its zero test instead of a register, and a 2:1
-multiplexer stands in front of the second window's fields on their way to the compare stage. The lane laid out with
-both (lane run 7) is recorded in the table of runs.
+.. code-block:: text
 
-The third change adds two beat buffers of 512 bits to the top (about 2,050 cells and 1,070 registers) and the lane
-input ``dist_vld_first``. Laid out with all three changes, the top reached global route with setup +33.7 ps at SS and
-hold +10.1 ps at FF, and 2 gcell edges over the global router's adjusted capacity by one track each, in the spine's
-middle. With the spine widened to 62.64 um to hold the larger top at the density of route 14, 4 such edges were left
-(setup +36.1 ps, hold +11.7 ps), all with free tracks. The flow starts detailed routing only at zero overflow, so that
-top was not routed, and the third change is not in the design. Its RTL, case and document changes are kept as
-``runs/trials/validity_rows_on_demand.patch`` (against commit 38eb87d).
+   fixed176: IDLE lane 3 cycles 2031 children 11278 idle 4970: deal_input 5 deal_stream 4965
+             IDLE distributor cycles 2031: dealing 1806 no_beat 14 credit_lane1 211 validity_rows 1356
+   fixed240: IDLE lane 3 cycles 1994 children 12340 idle 3612: deal_input 5 deal_stream 3607
+             IDLE distributor cycles 1994: dealing 1662 no_beat 14 credit_lane1 318 validity_rows 1332
+
+A chunk of 176 parents at three children a list is 16 beats for 528 children, so 32 indices a cycle would need a beat
+in 97% of cycles. The distributor takes at most one beat a cycle, like the input port, and it dealt in 89% of the
+covered cycles and waited on a link in 10%. At 240 parents (20 beats for 720 children, 89% at 32 a cycle) it dealt in
+83% and waited on a link in 16%.
 
 Beats after two window ends
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -292,6 +312,6 @@ Not checked
 -----------
 
 The fixed-length runs are not among the twelve runs of ``design.json`` that the sign-off runs, and the monitor
-reads the lanes' internals, which the sign-off's bench check refuses, so both run by hand only. The third change was
-not checked by equivalence, gate-level simulation or the deck, and its bench runs were made in Verilator, with three
-runs of an earlier version in the second simulator.
+reads the lanes' internals, which the sign-off's bench check refuses, so both run by hand only. The dealing rule's
+trials were checked by the bench (first form) and by layout (last form) only, and the last form's bench did not pass
+with the model and cases written for it.
