@@ -216,13 +216,14 @@ trials, and the design keeps rotation.
      - Comparing each lane only with the one after it locks: with chunks of 47 parents (windows of 45, 48 and 144
        children) every 144-child window goes to lanes 0 and 1, 26.3 indices a cycle against 31.9 in rotation.
      - Serious
-     - In the second form a lane is ahead when it exceeds any other lane by more than 64.
-     - The second form's model test (trial, not in the project)
+     - In the second form a lane is ahead when it exceeds any other lane by more than 64 (31,983 on the pattern).
+     - The trial's ``pattern47`` run and model test (``runs/trials/dealing_rule.patch``)
    * - D6
      - In the same pattern one lane's lead grows without bound and passes the 16-bit compare after 3,638 windows.
      - Minor
-     - In the second form each pair's difference is kept within 511 either way.
-     - Not covered (trial)
+     - In the second form each pair's difference is kept within 511 either way. Once one is held at its limit the six
+       can stay apart for good, so equal windows then leave plain rotation.
+     - The trial's model test of the limit
    * - D7
      - Each pass brings the other lanes round after three deals, and the distributor then waits for their window
        links: worse than rotation at 78 of 1,200 chunk lengths, 27.75 against 28.75 at 115 parents (the reviewer's
@@ -241,8 +242,8 @@ trials, and the design keeps rotation.
      - Falling back to lane ``L+1`` when all three are ahead locks the 100-child windows of 40-parent chunks (100, 32
        and 16 children) onto one lane: 12.4 indices a cycle against 24.6 in rotation.
      - Serious
-     - In the trial's last RTL the fallback is the least loaded of the three lanes.
-     - Not covered: the trial's model and cases did not reach a passing bench
+     - In the trial's last RTL the fallback is the least loaded of the three lanes (24,570 on the pattern).
+     - The trial's ``pattern40`` run and model test
    * - D10
      - Two windows to one lane within four deals cost more than the balance gains where the beat rate is nearly the
        limit: 48 to 63, 80 to 95, 112 to 127, 144 to 157 and 176 to 191 parents, by up to 9.6% (the reviewer's model).

@@ -199,11 +199,15 @@ deals, so the distributor waits on their links (D7). The second form measured ea
 and dealt to the next lane when the three after the current one were all ahead. That fallback locks onto one lane for
 chunks whose windows hold 100, 32 and 16 children (D9), and its lead update with the choice behind it left the
 distributor's lane register at -123 ps at placement (D11). Its last RTL falls back to the least loaded of the three
-and keeps six pairwise differences within 511 either way. That top was routed (die 76,915.3 um2, setup +56.4 ps at
-SS, hold +8.6 ps at FF, 0 router markers), but the reference model and case files for it did not reach a passing bench
-in the time given, and the second review found, in its own model of the distributor, that at lengths where the
-beat rate is nearly the limit any such rule can lose to rotation (D8, D10). The design therefore keeps rotation. The last RTL and its specification
-text are kept as ``runs/trials/dealing_rule.patch`` (against commit a6f9db6).
+and keeps six pairwise differences within 511 either way. Its top was routed (die 76,915.3 um2, setup +56.4 ps at SS,
+hold +8.6 ps at FF, 0 router markers), and with a model, consumer and cases of its own the twelve runs of the bench
+passed in both simulators. Its figures are in the table below: it lifts 208 to 304 parents to 31.8 to 31.9 indices a
+cycle, but the workload falls to 31,985 and 176 parents reach only 29,656, where the distributor deals in 89% of the
+cycles and waits on the links in most of the rest. Once a split window has taken a difference to its limit, the six
+differences can also stay apart for good (equal loads read 415 apart after 2,000 further windows of 48 children), and
+equal windows then leave plain rotation. The design therefore keeps rotation. The last form's RTL, specification
+text, model and consumer are kept as ``runs/trials/dealing_rule.patch`` (against commit a6f9db6, with its cases
+written by ``model/gen_cases.py``).
 
 Figures
 ~~~~~~~
@@ -216,14 +220,17 @@ Figures
      - With rows on demand
      - With the window link change (design)
      - First form of the dealing rule (trial)
+     - Last form of the dealing rule (trial)
    * - ``workload``
      - 31,967
      - 31,989
      - 31,995
      - 31,998
+     - 31,985
    * - ``fixed160``
      - 30,007
      - 30,010
+     - 31,905
      - 31,905
      - 31,905
    * - ``fixed176``
@@ -231,9 +238,11 @@ Figures
      - 29,348
      - 29,446
      - 30,236
+     - 29,656
    * - ``fixed192``
      - 24,060
      - 30,323
+     - 31,902
      - 31,902
      - 31,902
    * - ``fixed200``
@@ -241,19 +250,23 @@ Figures
      - 31,578
      - 31,991
      - 31,991
+     - 31,991
    * - ``fixed208``
      - 26,058
      - 30,093
      - 30,100
      - 31,872
+     - 31,913
    * - ``fixed240``
      - 30,021
      - 30,108
      - 30,115
      - 31,265
+     - 31,827
    * - ``fixed256``
      - 31,365
      - 31,919
+     - 31,978
      - 31,978
      - 31,978
    * - ``long_indices_per_kcycle``
@@ -261,14 +274,18 @@ Figures
      - 31,996
      - 31,996
      - 32,000
+     - 32,000
    * - ``first_index_latency``
+     - 16
      - 16
      - 16
      - 16
      - 16
 
 The first column's fixed-length figures are those of release 1.0's RTL in the first table, since the expansion
-changes do not touch the validity link that bounds them. With the serializer taking its window two rows early the
+changes do not touch the validity link that bounds them. The last form also gave 21,000 at 50 parents, 29,144 at 114, 31,609
+at 184 and 31,909 at 304, 24,570 on chunks of 40 parents whose windows hold 100, 32 and 16 children (the pattern that
+locked its earlier fallback) and 31,983 on the pattern of 47 parents that locked the first form. With the serializer taking its window two rows early the
 first form gave 30,991 at 176 parents and 31,409 at 240, but that top needed a die over the ceiling.
 
 .. code-block:: text
@@ -313,5 +330,5 @@ Not checked
 
 The fixed-length runs are not among the twelve runs of ``design.json`` that the sign-off runs, and the monitor
 reads the lanes' internals, which the sign-off's bench check refuses, so both run by hand only. The dealing rule's
-trials were checked by the bench (first form) and by layout (last form) only, and the last form's bench did not pass
-with the model and cases written for it.
+trials were checked by the bench and, for the last form, by layout; neither had the sign-off's equivalence, mutants
+or deck checks.
