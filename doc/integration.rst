@@ -7,11 +7,12 @@ connects its signal pins on the block's edges, its supplies on the M8 and M9 mes
 pins. The block's ports, stream format, registers and resets are specified in the Interface
 specification, and its structure in the Design plan.
 
-This manual describes the layout of top route 15 with lane run 7, both built from commit 7c58de6. Each
-table names the run its figures come from: top route 15 for the top, lane run 7 for the lane, the flat
-timing of top route 15 and lane run 7 for both levels together, and the whole sign-off runs of those
-layouts (top sign-off 6, and the sign-off of lane run 7). The hand-off holds the GDS files that both
-sign-off runs read, and the flat timing was run on the same build. The run records are in
+This manual describes the layout of top route 17 with lane run 8, both built from commit 2b06b95. Each
+table names the run its figures come from: top route 17 for the top, lane run 8 for the lane, the flat
+timing of top route 17 and lane run 8 for both levels together, and the whole sign-off runs of those
+layouts (top sign-off 7, and the sign-off of lane run 8). Both sign-off runs read the final GDS files of
+the project's own build. The flat timing and the scan check ran on a build of the same commit from a
+clean checkout, whose final DEF files are identical to the project's. The run records are in
 ``runs/``.
 
 Hand-off views
@@ -65,35 +66,37 @@ plus the mean arrival in ``budgets/`` gives the same budget against the clock's 
 Outline and lanes
 -----------------
 
-.. list-table:: Outline (top route 15, lane run 7)
+.. list-table:: Outline (top route 17, lane run 8)
    :header-rows: 1
 
    * - Item
      - Size, um
      - Place, um
    * - Die (``nlf_top``)
-     - 315.792 x 238.986, 75,469.9 um2
+     - 321.408 x 238.986, 76,812.0 um2
      - origin at the lower left corner
    * - Lane (``nlf_lane``)
      - 128.304 x 114.480, 14,688.2 um2
      - at the four corners
    * - Spine
-     - 59.184 wide, full height
-     - x 128.304 to 187.488
+     - 64.800 wide, full height
+     - x 128.304 to 193.104
    * - Channel between the north and south lanes
      - 9.96 high, full width
      - y 114.504 to 124.464
    * - South row of five register files
      - 33.6 high
-     - x 130.804 to 180.860, y 0 to 33.6
+     - x 133.396 to 183.452, y 0 to 33.6
    * - North row of three register files and the descriptor table
      - 42.0 high
-     - x 130.804 to 184.988, y 196.848 to 238.848
+     - x 133.396 to 187.580, y 196.848 to 238.848
 
 Each lane is turned so that its signal pin edge faces the spine and its clock pin faces the channel. The
 memories of the spine stand in rows at its two ends, out of the band in which the lanes' buses cross it.
+Both rows are centred in the spine on the 0.432 um step of the cell sites and the M5 pitch, and stand
+5.092 um east of the west lanes' edge.
 
-.. list-table:: Lanes (top route 15)
+.. list-table:: Lanes (top route 17)
    :header-rows: 1
 
    * - Instance
@@ -110,7 +113,7 @@ memories of the spine stand in rows at its two ends, out of the band in which th
      - south
    * - ``u_lane1``
      - north-east
-     - 187.488, 124.464
+     - 193.104, 124.464
      - MY
      - west
      - south
@@ -122,7 +125,7 @@ memories of the spine stand in rows at its two ends, out of the band in which th
      - north
    * - ``u_lane3``
      - south-east
-     - 187.488, 0.024
+     - 193.104, 0.024
      - R180
      - west
      - north
@@ -139,7 +142,7 @@ strap leaves a gap of 0.8 to 1.2 um among the pins. Over the north lanes, where 
 strap of the spine, two gaps merge into one of 1.7 to 1.9 um. The east edge also has a gap of 2.0 um at
 the channel's VDD strap, between its two halves.
 
-.. list-table:: Signal pins of ``nlf_top`` (top route 15)
+.. list-table:: Signal pins of ``nlf_top`` (top route 17)
    :header-rows: 1
 
    * - Edge
@@ -169,26 +172,26 @@ the channel's VDD strap, between its two halves.
      - ``ring_in_valid``, ``ring_in_data[15:0]``, ``ring_clk``, ``ring_rst_n``, ``ring_out_valid``,
        ``ring_out_data[15:0]``, ``scan_en``, ``scan_in[5:0]``, ``scan_out[5:0]``
      - 49
-     - x 129.324 to 186.444
+     - x 129.324 to 192.060
    * - South
      - M7
      - ``clk``
      - 1
-     - x 157.904
+     - x 160.720
    * - South
      - M5
      - ``rst_n``
      - 1
-     - x 159.900
+     - x 162.732
 
 The lane's pins lie inside the block and are given here for the lane's own views. They all stand on the
 lane's spine-facing edge on M4, except ``clk`` on M5 at the middle of its channel-facing edge. In the lane's
-own frame (R0) that is the east and the south edge. The output, distribution, progress and error pins (545)
+own frame (R0) that is the east and the south edge. The output, distribution, progress and error pins (546)
 take the 70 um of the east edge nearest the channel, with the outputs spread evenly among the others, and
 the reset, ring and scan pins (44) take its last 20 um at the north end. Every orientation of the top puts
 the first group into the band between the spine's rows of memories.
 
-.. list-table:: Signal pins of ``nlf_lane`` in its own frame (lane run 7)
+.. list-table:: Signal pins of ``nlf_lane`` in its own frame (lane run 8)
    :header-rows: 1
 
    * - Ports
@@ -200,13 +203,13 @@ the first group into the band between the spine's rows of memories.
      - y 1.020 to 69.852
    * - ``dist_win_*``
      - M4
-     - y 1.260 to 35.004
+     - y 1.260 to 34.812
    * - ``dist_vld_*``
      - M4
-     - y 35.244 to 52.476
+     - y 35.052 to 52.524
    * - ``prog_*``, ``out_ready``
      - M4
-     - y 52.764 to 58.572
+     - y 52.908 to 58.620
    * - ``err_*``
      - M4
      - y 58.860 to 69.996
@@ -226,14 +229,16 @@ Supplies
 The top carries M1 and M2 rails and vertical M5 straps (0.312 um wide) in the spine, and M9 straps over
 the whole die. On M8 it carries 1.6 um straps across the spine and along the channel, and over each lane
 a pair of 0.96 um straps every 16 um, VSS below VDD with 0.5 um between them, with one pair across the
-middle of the lane's M5 supply pins. Via stacks join the spine's M5 straps and the lanes' M5 pins to M8.
-Each stack has at most six rows of cuts and lands a piece 0.544 um tall on M6. No stack stands in the
-escape channels in front of the memories' pin edges, where the M5 straps are cut back.
+middle of the lane's M5 supply pins. The rails join the spine's M5 straps through stacks of two columns
+of cuts, which leave M3 tracks free under the straps. Via stacks join the spine's M5 straps and the
+lanes' M5 pins to M8. Each stack has at most six rows of cuts and lands a piece 0.544 um tall on M6. No
+stack stands in the escape channels in front of the memories' pin edges, where the M5 straps are cut
+back.
 
 The supply pins are the M9 straps, the M8 straps of the spine and the channel, and the ends of the lanes'
 M8 pairs at the die's west and east edges. The pairs themselves are not pins.
 
-.. list-table:: Supply pins (top route 15, lane run 7)
+.. list-table:: Supply pins (top route 17, lane run 8)
    :header-rows: 1
 
    * - Level
@@ -267,7 +272,7 @@ M8 pairs at the die's west and east edges. The pairs themselves are not pins.
      - 1.6
      - y 7.2
      - 16.0
-     - x 129.304 to 186.552, and the full width at y 119.2
+     - x 129.304 to 192.104, and the full width at y 119.2
    * - Top
      - VSS
      - M8, horizontal
@@ -275,7 +280,7 @@ M8 pairs at the die's west and east edges. The pairs themselves are not pins.
      - 1.6
      - y 4.0
      - 16.0
-     - x 129.304 to 186.488
+     - x 129.304 to 192.120
    * - Top
      - VDD
      - M8, ends of the lanes' pairs
@@ -311,7 +316,7 @@ M8 pairs at the die's west and east edges. The pairs themselves are not pins.
 
 The top's VSS pin also holds three 1.6 um M8 pieces over the channel (y 116.356 um from x 3.2 to 116.8 um,
 and y 121.876 um from x 115.2 to 132.8 um and from x 179.2 to 308.8 um), and 15 M5 shapes of 0.312 x 0.024 um on the
-south edge, between x 132.288 and 180.216 um, where the spine's VSS straps end. They are part of the same
+south edge, between x 135.264 and 183.192 um, where the spine's VSS straps end. They are part of the same
 net as the mesh and need no connection of their own. The lane's supply pins also hold 18 nm squares on M1
 and M2 at the ends of its cell rails on its west and east edges.
 
@@ -329,7 +334,7 @@ blocks every layer from M1 to M9 over the whole outline, so the chip routes noth
 places no cell inside it. Signal pins are reached from outside the outline on their own layer: M6 on the
 west and east edges, M5 on the north edge, and M7 and M5 at the south centre.
 
-The ``clk`` pin stands on the first M7 track east of the die's centre line (x 157.896 um), at the foot of
+The ``clk`` pin stands on the first M7 track east of the die's centre line (x 160.704 um), at the foot of
 the block's H-tree trunk, and its route from the chip's tree should arrive on M7 from the south.
 
 Clocks
@@ -358,7 +363,7 @@ Clocks
 The insertion delays below are from the flat timing of both levels, the lanes timed by their own
 netlists and parasitics. The insertion is the latest arrival at any register or SRAM clock pin.
 
-.. list-table:: Insertion of ``clk`` (flat timing of top route 15 and lane run 7)
+.. list-table:: Insertion of ``clk`` (flat timing of top route 17 and lane run 8)
    :header-rows: 1
 
    * - Corner
@@ -368,26 +373,26 @@ netlists and parasitics. The insertion is the latest arrival at any register or 
      - Latest pin
      - Skew over both levels, ps
    * - SS
-     - 363.4 (354.1 to 373.9)
-     - 367.4 (362.2 to 381.5)
-     - 407.3
-     - ``u_lane0/u_tiles.u_parent_tile.u_ram/clk``
-     - 53.2
+     - 354.5 (339.8 to 365.6)
+     - 360.0 (352.7 to 365.6)
+     - 394.9
+     - ``u_lane3/u_queue.u_even.u_ram/clk``
+     - 55.1
    * - FF
-     - 209.8 (203.2 to 217.6)
-     - 218.5 (213.3 to 227.8)
-     - 239.4
-     - ``u_lane0/u_tiles.u_parent_tile.u_ram/clk``
-     - 36.2
+     - 210.3 (200.5 to 221.1)
+     - 218.2 (212.8 to 223.6)
+     - 238.4
+     - ``u_lane3/u_queue.u_even.u_ram/clk``
+     - 37.9
 
-TT was not timed flat. At sign-off the top's registers are clocked at a mean of 345.1 ps at SS,
-254.6 ps at TT and 203.5 ps at FF (top sign-off 6, the lanes by their views).
+TT was not timed flat. At sign-off the top's registers are clocked at a mean of 338.4 ps at SS,
+253.5 ps at TT and 205.9 ps at FF (top sign-off 7, the lanes by their views).
 
 The specification's limit is 595 ps of insertion, and the neighbouring blocks are balanced to 595 ps. To
 clock the port registers of both sides together, the chip's tree delays ``clk`` at this block's pin by
 595 ps less the mean arrival at the block's port registers at that corner.
 
-.. list-table:: Lane taps of the H-tree (top route 15, final report)
+.. list-table:: Lane taps of the H-tree (top route 17, final report)
    :header-rows: 1
 
    * - Corner
@@ -397,22 +402,22 @@ clock the port registers of both sides together, the chip's tree delays ``clk`` 
      - ``u_lane3/clk``, ps
      - Spread, ps
    * - SS
-     - 149.3
-     - 148.4
-     - 149.2
-     - 148.4
+     - 150.3
+     - 151.1
+     - 150.2
+     - 151.1
      - 0.9
    * - FF
-     - 89.2
-     - 88.3
-     - 89.2
-     - 88.4
-     - 0.9
+     - 91.3
+     - 91.9
+     - 91.2
+     - 92.0
+     - 0.8
 
-Inside a lane, ``clk`` reaches the lane's registers at a mean of 208.2 ps at SS and 122.2 ps at FF after
-its pin (lane run 7).
+Inside a lane, ``clk`` reaches the lane's registers at a mean of 197.9 ps at SS and 118.8 ps at FF after
+its pin (lane run 8).
 
-.. list-table:: ``ring_clk`` (flat timing of top route 15 and lane run 7)
+.. list-table:: ``ring_clk`` (flat timing of top route 17 and lane run 8)
    :header-rows: 1
 
    * - Corner
@@ -421,25 +426,25 @@ its pin (lane run 7).
      - Insertion, ps
      - Skew, ps
    * - SS
-     - 239.9
-     - 237.8
-     - 244.3
-     - 8.0
+     - 214.0
+     - 208.9
+     - 214.9
+     - 10.1
    * - FF
-     - 139.4
-     - 139.7
-     - 142.7
-     - 4.4
+     - 127.0
+     - 125.8
+     - 128.5
+     - 6.4
 
 Port budgets
 ------------
 
 Every port budget is an external delay counted from the mean arrival of its clock at the level's
-registers, and the port registers lie within 8.5 ps (top) and 16.0 ps (lane) of that mean at SS
-(top sign-off 6, the sign-off of lane run 7). ``budgets/`` holds the budgets of both modes, taken from the
+registers, and the port registers lie within 12.4 ps (top) and 5.5 ps (lane) of that mean at SS
+(top sign-off 7, the sign-off of lane run 8). ``budgets/`` holds the budgets of both modes, taken from the
 constraints, and the mean arrivals, taken from the final layouts' reports.
 
-.. list-table:: Clock reference of the budgets (top route 15 and lane run 7, final reports)
+.. list-table:: Clock reference of the budgets (top route 17 and lane run 8, final reports)
    :header-rows: 1
 
    * - Level
@@ -449,27 +454,27 @@ constraints, and the mean arrivals, taken from the final layouts' reports.
      - Registers
    * - Top
      - ``clk``
-     - 336.9
-     - 195.4
-     - 8,447
+     - 329.3
+     - 195.9
+     - 10,032
    * - Top
      - ``ring_clk``
-     - 222.1
-     - 129.5
+     - 197.1
+     - 117.6
      - 80
    * - Lane
      - ``clk``
-     - 208.2
-     - 122.2
-     - 4,839
+     - 197.9
+     - 118.8
+     - 4,855
    * - Lane
      - ``ring_clk``
-     - 54.4
-     - 30.9
+     - 55.1
+     - 31.3
      - 69
 
 Each level's report times the other level by its views, so the top's means differ from the flat figures
-above by up to 26.5 ps (``clk`` at SS).
+above by up to 25.2 ps (``clk`` at SS).
 
 .. list-table:: Port budgets of ``nlf_top`` in ``func``
    :header-rows: 1
@@ -563,24 +568,24 @@ both modes and apply to each of the four lanes.
      - Hold WNS at FF, ps
      - Run
    * - Lane alone
-     - +42.1
-     - +10.5
-     - sign-off of lane run 7
+     - +36.5
+     - +11.0
+     - sign-off of lane run 8
    * - Top with the lanes' views
-     - +51.8
-     - +5.8
-     - top sign-off 6
+     - +60.6 (estimate)
+     - +5.6
+     - top sign-off 7
    * - Flat, ``func``
-     - +33.2
-     - +10.8
-     - flat timing of top route 15 and lane run 7
+     - +28.0
+     - +8.3
+     - flat timing of top route 17 and lane run 8
    * - Flat, ``shift``
-     - +85.6
-     - +10.8
-     - flat timing of top route 15 and lane run 7
+     - +178.9
+     - +8.3
+     - flat timing of top route 17 and lane run 8
 
-The flat timing clocks all 28,168 clock pins of registers, clock gates and SRAMs in both modes. In
-``shift`` the test enables of 163 clock gates, held at 1, are taken as don't-care, so that the timer
+The flat timing clocks all 29,817 clock pins of registers, clock gates and SRAMs in both modes. In
+``shift`` the test enables of 169 clock gates, held at 1, are taken as don't-care, so that the timer
 passes the clock through the gates as they do in test.
 
 Resets
@@ -619,7 +624,7 @@ top's ports, and their ring chains join the top's ring flops in one chain. The t
 stitched in the order of the clock tree's branches, so that neighbours in the chain hang on the same
 leaf or branch.
 
-.. list-table:: Scan chains (scan shift check on the final netlists of top route 15 and lane run 7)
+.. list-table:: Scan chains (scan shift check on the final netlists of top route 17 and lane run 8)
    :header-rows: 1
 
    * - Chain
@@ -630,13 +635,14 @@ leaf or branch.
    * - 0 to 3
      - ``scan_in[N]``, ``scan_out[N]``
      - ``clk``
-     - 4,839 each
-     - lane N's chain 0, from its ``scan_in[0]`` to its ``scan_out[0]``
+     - 4,855 each
+     - lane N's chain 0, from its ``scan_in[0]`` to its ``scan_out[0]``, whose data leaves the chain
+       inverted
    * - 4
      - ``scan_in[4]``, ``scan_out[4]``
      - ``clk``
-     - 8,435
-     - the top's own flops, whose data leaves the chain inverted
+     - 10,020
+     - the top's own flops
    * - 5
      - ``scan_in[5]``, ``scan_out[5]``
      - ``ring_clk``
@@ -649,7 +655,7 @@ Power
 The figures below are the sign-off's power on the workload run at TT, with the SRAM figures of the
 specification added to their views' own: 3 mW for each 256x128, 2 mW for each 256x64 and 1 mW for each
 128x64 register file. The top's drop analysis loads each lane's supply pins with the lane's whole power.
-The top's rows come from top sign-off 6, which counted each lane with the power of its own run.
+The top's rows come from top sign-off 7, which counted each lane with the power of its own run.
 
 .. list-table:: Power for the drop analysis
    :header-rows: 1
@@ -660,32 +666,32 @@ The top's rows come from top sign-off 6, which counted each lane with the power 
      - Run
    * - Lane
      - cells
-     - 4.8
-     - sign-off of lane run 7
+     - 4.7
+     - sign-off of lane run 8
    * - Lane
      - four SRAMs, 10 mW of it added
      - 21.4
-     - sign-off of lane run 7
+     - sign-off of lane run 8
    * - Lane
      - total
-     - 26.1
-     - sign-off of lane run 7
+     - 26.05
+     - sign-off of lane run 8
    * - Top
      - its own cells
-     - 9.1
-     - top sign-off 6
+     - 9.9
+     - top sign-off 7
    * - Top
      - eight register files at 6.5 mW and the descriptor table at 4.8 mW, 10 mW of it added
      - 57.0
-     - top sign-off 6
+     - top sign-off 7
    * - Top
-     - four lanes at 26.1 mW
-     - 104.6
-     - top sign-off 6
+     - four lanes at 26.05 mW
+     - 104.2
+     - top sign-off 7
    * - Top
      - total
-     - 170.7
-     - top sign-off 6
+     - 171.2
+     - top sign-off 7
 
 The static drop limit of 2.5% per rail is shared between the levels, because their drops add. The
 lane's drop is measured from ideal supplies at its M5 pins, and the top's from ideal supplies at its
@@ -703,17 +709,17 @@ M9 straps down to the lanes' pins.
      - 0.5%
      - 0.17% (1.2 mV)
      - 0.16% (1.1 mV)
-     - sign-off of lane run 7
+     - sign-off of lane run 8
    * - Top
      - 2.0%
-     - 1.42% (9.9 mV at ``u_fifo.g_slice[4].u_regfile.u_ram``, 176.68, 16.944 um)
-     - 1.45% (10.2 mV at ``u_fifo.g_slice[7].u_regfile.u_ram``, 157.896, 221.76 um)
-     - top sign-off 6
+     - 1.38% (9.7 mV at ``u_fifo.g_slice[2].u_regfile.u_ram``, 158.424, 16.944 um)
+     - 1.38% (9.7 mV at ``u_fifo.g_slice[2].u_regfile.u_ram``, 158.424, 16.56 um)
+     - top sign-off 7
    * - Sum
      - 2.5%
-     - 1.59%
-     - 1.61%
-     - sign-off of lane run 7 and top sign-off 6
+     - 1.55%
+     - 1.54%
+     - sign-off of lane run 8 and top sign-off 7
 
 Both runs judged their level against these shares, and both passed. The sums add the worst drop of each
 level, wherever it lies, so they bound the drop at any cell.
@@ -729,8 +735,8 @@ through SRAMs in both levels' timing views, the SRAM power above, and with it bo
 Open items
 ----------
 
-The block is not signed off. The lane passes its whole sign-off, and gave SIGNOFF PASS with 27 checks on
-run 7. Top sign-off 6 gave SIGNOFF OPEN, with 28 checks passed, DRC, LVS, routing, IR and levels among
+The block is not signed off. The lane passes its whole sign-off, and gave SIGNOFF PASS with 28 checks on
+run 8. Top sign-off 7 gave SIGNOFF OPEN, with 28 checks passed, DRC, LVS, routing, IR and levels among
 them, and the throughput goal open. The deck's rules M6.W.2 and V7.M7.EN.1, which the top's supply
 stacks broke in release 1.0, now pass. The item still open is the row of ``signoff/pending``:
 
@@ -738,19 +744,19 @@ stacks broke in release 1.0, now pass. The item still open is the row of ``signo
    :header-rows: 1
 
    * - Item
-     - Figure (top sign-off 6)
+     - Figure (top sign-off 7)
    * - Throughput
-     - 31,967 indices per 1,000 cycles against 32,000 on the bench workload. Of its 120 idle output
-       slots, 89 come from next windows dealt late behind the validity link, 15 from the output encoding's
-       two window ends a beat and 16 from child streaming.
+     - 31,995 indices per 1,000 cycles against 32,000 on the bench workload, which allows no idle slot.
+       Of its 15 idle output slots, 14 come from the output encoding's two window ends a beat and 1 from
+       a cycle with no beat at the distributor's input.
 
 These parts of the hand-off and of the project's own checks are incomplete:
 
 * The parasitics exist at one extraction corner only, so no RC corner was timed apart.
 * The SRAMs and register files have no layout in either GDS file.
-* The DRC deck ran on a sample of windows (154 of the top's 768 in top sign-off 6 and 36 of the lane's
-  156 in the sign-off of lane run 7), so the clean result covers that sample only. The markers of the
-  rules that stock blocks break too (18 rules at the top, 12 in the lane) are not judged.
-* The figures above come from the project's own build of commit 7c58de6. Release 1.1, ``make signoff`` on a
-  clean checkout of commit 3d20a31, wrote the same final DEF files and gave the same verdicts. ``signoff run
-  --release`` passed on the lane and was not run on the top, whose goal is open.
+* The DRC deck ran on a sample of windows (159 of the top's 792 in top sign-off 7 and 36 of the lane's
+  156 in the sign-off of lane run 8), so the clean result covers that sample only. The markers of the
+  rules that stock blocks break too (18 rules at the top, 11 in the lane) are not judged.
+* The clean build of commit 2b06b95 (``make signoff``) is used here for the flat timing and the scan
+  chains only. Its own sign-off verdicts of both levels, and ``signoff run --release``, are not recorded
+  for these layouts.

@@ -233,7 +233,7 @@ lane's pins.
 Inside a lane, the four SRAMs stand in three columns at the outer edge (two 256x128 and the two 256x64 stacked), about
 8 um apart, all with pins facing the logic, and with about 15 um free above and below for the pin escape and the hold
 buffers at their inputs. The logic lies between the SRAMs and the spine edge. Every lane signal pin is on the spine edge
-on M4. The output, distribution, progress and error pins (545) take the 70 um nearest the channel, which every
+on M4. The output, distribution, progress and error pins (546) take the 70 um nearest the channel, which every
 orientation maps into the band, one every 0.128 um, with the outputs spread evenly among the others. The reset, ring and
 scan pins (44) take the last 20 um at the far end. The lane's ``clk`` pin sits at the middle of its channel edge.
 
@@ -293,8 +293,8 @@ Sizes
      - three columns of 16.72 um with two gaps of 8 um, plus margins
      - about 70 of the lane's 128 um
    * - Lane pins
-     - window link 131, validity link 67, progress 23, output 282, errors 44, ring 36, scan 5, clocks and resets 4
-     - 545 on the 70 um nearest the channel (one every 0.128 um) and 44 on the last 20 um, on M4
+     - window link 131, validity link 68, progress 23, output 282, errors 44, ring 36, scan 5, clocks and resets 4
+     - 546 on the 70 um nearest the channel (one every 0.128 um) and 44 on the last 20 um, on M4
    * - Top west pins
      - 512 data, 8 user, valid, ready, last
      - 523 on 239 um of M6

@@ -26,6 +26,6 @@ top route 12,top,detailed route,+33.3,0.0,+7.8,74,9,5793.4,:doc:`top_route`
 top route 13,top,"GDS, whole sign-off",+58.5 (extracted),0.0,+8.6 (extracted),0,0,5355.1,:doc:`top_end_rows`
 top route 14,top,"GDS, whole sign-off: 26 pass, electrical (scan_en slew) and levels fail",+53.0 (extracted),0.0,+9.3 (extracted),0,"0 (router), 0 (deck)",5332.9,:doc:`top_supply_stacks`
 top route 15,top,"GDS, whole sign-off 6: SIGNOFF OPEN, 28 pass, the throughput goal open, recorded",+51.2 (extracted),0.0,+7.6 (extracted),0,"0 (router), 0 (deck)",5320.2,:doc:`top_signoff`
-lane 8,lane,"GDS, whole sign-off",+27.4 (extracted),0.0,+11.2 (extracted),0,0,3387.8,:doc:`top_rows_on_demand`
+lane 8,lane,"GDS, whole sign-off: SIGNOFF PASS, recorded","+27.4, sign-off +36.5",0.0,"+11.2, sign-off +11.0",0,0,3387.8,:doc:`top_rows_on_demand`
 top route 16,top,GDS,+56.6 (extracted),0.0,+9.0 (extracted),"4 at density 0.65, 1 at 0.58, 0 at 0.55","0 (router)",5891.2,:doc:`top_rows_on_demand`
-top route 17,top,"GDS, whole sign-off",+60.9 (extracted),0.0,+8.5 (extracted),0,"813 (router, first floorplan), 0",6186.8,:doc:`top_rows_on_demand`
+top route 17,top,"GDS, whole sign-off 7: SIGNOFF OPEN, 28 pass, the throughput goal open, recorded",+60.9 (extracted),0.0,+8.5 (extracted),0,"813 (router, first floorplan); 0 (router), 0 (deck)",6186.8,:doc:`top_rows_on_demand`

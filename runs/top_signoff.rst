@@ -212,3 +212,47 @@ files, whose currents the sign-off takes from their Liberty views, so the lanes'
 
 The mutants check noted that it could not try its two survivors for equivalence, since its ABC step stopped on an
 assertion. Both survivors are the two that ``tb/README.rst`` lists as unreachable.
+
+Top sign-off 7 (route 17)
+-------------------------
+
+``signoff run signoff/nlf_top.toml -j 6 --record`` on top route 17 (commit 2b06b95), in the project's folder after the
+lane's recorded sign-off of lane run 8 (SIGNOFF PASS, 28 checks), took 35 minutes, most of it in DRC.
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 462 s
+   PASS  ir           2 of 2 items passed, 1126 s
+   PASS  drc          3 of 3 items passed, 2080 s
+   PASS  levels       1 of 1 items passed, 0 s
+   OPEN  goals        2 of 3 items passed, 0 s
+   SIGNOFF OPEN nlf_top (not signed off): 28 passed; open: goals; not applicable: frozen, antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Sign-off 6 (route 15)
+     - Sign-off 7 (route 17)
+   * - Setup WNS at SS
+     - +51.8 ps (estimate)
+     - +60.6 ps (estimate, the worst path starts at a register file)
+   * - Hold WNS at FF
+     - +5.8 ps
+     - +5.6 ps
+   * - IR drop, worst rail
+     - 1.45% on VSS, 1.42% on VDD
+     - 1.38% on each rail (9.66 and 9.68 mV)
+   * - Power
+     - 170.7 mW
+     - 171.2 mW
+   * - ``bench_indices_per_kcycle``
+     - 31,967
+     - 31,995
+   * - Verdict
+     - SIGNOFF OPEN, 28 passed, the throughput goal open
+     - SIGNOFF OPEN, 28 passed, the throughput goal open
+
+The electrical check passes since the global route stage repairs the scan enable's net (Top routes 16 and 17 and lane
+run 8). The two-column rail stacks under the spine's straps pass the deck. The mutants check again could not try its
+two survivors for equivalence, and they are the two that ``tb/README.rst`` lists as unreachable.
