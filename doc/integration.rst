@@ -758,5 +758,5 @@ These parts of the hand-off and of the project's own checks are incomplete:
   156 in the sign-off of lane run 8), so the clean result covers that sample only. The markers of the
   rules that stock blocks break too (18 rules at the top, 11 in the lane) are not judged.
 * The clean build of commit 2b06b95 (``make signoff``) is used here for the flat timing and the scan
-  chains only. Its own sign-off verdicts of both levels, and ``signoff run --release``, are not recorded
-  for these layouts.
+  chains. Its own sign-off failed only the record check, since that commit held the record of the earlier
+  layouts. The sign-off of the same build from commit 989ffdf (release 1.2) is in the release record.

@@ -1,6 +1,78 @@
 Release runs
 ============
 
+Release 1.2
+-----------
+
+``make signoff THREADS=8 SIGNOFF_JOBS=4`` ran on a clean clone of commit 2b06b95, with ``build`` a link to an empty
+folder, from 03:59 to 05:26 UTC (1 hour 26 minutes on 15 cores, shared with the recorded sign-offs of lane run 8 and
+top route 17, CI and bench runs of the dealing trial). It built both levels from their RTL, ran the project's own checks on the
+final layouts and then the whole sign-off of the lane and of the top. Its final DEFs are identical to those of lane
+run 8 and top route 17 in the project's own build (the same SHA-256), so the figures of those runs stand for the
+release.
+
+Commit 2b06b95 still held the sign-off record of lane run 7 and top route 15, since the record of the new layouts was
+written by their recorded sign-offs and committed after it (commit 07a4d8a). Its sign-off therefore failed the record
+check at both levels, and the top's levels check with it, which reads the lane's verdict:
+
+.. code-block:: text
+
+   fail wire_length_um: 1.6309e+05, recorded as 1.5966e+05 (within 3.19e+03)
+   SIGNOFF FAIL nlf_lane (not signed off): 27 passed; failed: record; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   fail cell_area_um2: 6186.8, recorded as 5320.2 (within 106)
+   SIGNOFF FAIL nlf_top (not signed off): 26 passed; failed: levels, record; open: goals; not applicable: lock, frozen, antenna, rebuilt, faults
+
+The same clone was then moved to commit 989ffdf, whose design, flow, constraints, tests and sign-off configuration are
+those of 2b06b95 (``git diff`` of those folders is empty) and whose record holds the new layouts, and the sign-off of
+both levels ran again on the release build. Release 1.2 is commit 989ffdf.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - lane and top to GDS, views and hand-off
+     - done; top 35,934 cells, 0 router markers, lane taps within 0.9 ps at SS and 0.8 ps at FF
+   * - scan shift on the final netlists
+     - pass: both lane chains and all six top chains (chain 4: 10,020 flops)
+   * - four-state reset check, cell shares, floorplan check
+     - pass (lane utilization 52.04%, top hold buffers 1.07%, SLVT 0%)
+   * - bad inputs of the own checks
+     - each fails, as it must (scan shift, reset check, cell shares, flat timing without parasitics, clock figures,
+       unclocked clock pins, lane-tap spread against 0 ps)
+   * - flat timing, ``func``
+     - setup +28.0 ps at SS, hold +8.3 ps at FF, ``clk`` insertion 394.9 ps at SS (238.4 ps at FF), skew 55.1 ps
+   * - flat timing, ``shift``
+     - setup +178.9 ps at SS, hold +8.3 ps at FF, 0 of 29,817 clock pins without a clock
+   * - sign-off of ``nlf_lane``, commit 2b06b95
+     - SIGNOFF FAIL on the record alone (27 passed)
+   * - sign-off of ``nlf_top``, commit 2b06b95
+     - SIGNOFF FAIL on the record and levels (26 passed), the goal open
+   * - sign-off of ``nlf_lane``, commit 989ffdf
+     - SIGNOFF PASS (28 passed, the record among them)
+   * - sign-off of ``nlf_top``, commit 989ffdf
+     - SIGNOFF FAIL on levels and record (26 passed), the goal open; levels, power, ir and record pass when run
+       again after the lane's run (below)
+
+The top's run of commit 989ffdf was started beside the lane's, and a sign-off run empties its folder when it starts,
+so the top found no verdict of the lane for its GDS and counted the lanes at 0 W:
+
+.. code-block:: text
+
+   fail nlf_lane: no run of its own has judged this GDS; see 'signoff help levels'
+   fail power_mw: 66.974, recorded as 171.17 (within 3.42)
+   SIGNOFF FAIL nlf_top (not signed off): 26 passed; failed: levels, record; open: goals; not applicable: lock, frozen, antenna, rebuilt, faults
+
+Run again with ``--only levels,power,ir,record,goals`` once the lane's run had ended, levels, power (171.17 mW), ir and
+record passed. The goals errored there, since such a partial run measures no bench or outline figure, and they stand
+as in the whole run (the throughput goal open, latency and die area met). The whole top run was not repeated after
+the lane's, so this release has no single top run that passes every check but the goal; top sign-off 7, on the
+identical layouts, is that run.
+
+``signoff run --release`` on the lane of commit 989ffdf, in the project's folder, gave SIGNOFF PASS with 29 checks, the
+record among them. The lock check does not apply in a clone outside the project's folder, and passed in the recorded
+runs.
+
 Release 1.1
 -----------
 
