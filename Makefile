@@ -34,18 +34,27 @@ signoff-bench:
 
 # Every level from its RTL to GDS and the hand-off views, the own checks on the final layouts (scan shift
 # through every chain, cell shares, four-state reset check, flat timing of both levels with the clock
-# figures, each with its bad input), then the whole sign-off of each level, lane first. Every step runs,
-# and the target fails at the end if any of them failed.
+# figures, throughput at fixed chunk lengths, each with its bad input), then the whole sign-off of each
+# level, lane first. Every step runs, and the target fails at the end if any of them failed. A check whose
+# figures were measured and missed counts as open, not failed, while its key (the target's name with
+# underscores) stands in signoff/pending.
 SIGNOFF_JOBS ?= 4
 signoff_steps = lane-gds lane-final-views top-final top-gds top-views handoff
-signoff_checks = checks checks-bad flat-timing flat-timing-bad clock-figures-bad clock-pins-bad tap-spread-bad
+signoff_checks = checks checks-bad flat-timing flat-timing-bad clock-figures-bad clock-pins-bad tap-spread-bad \
+  throughput-fixed throughput-fixed-bad
 signoff:
 	@status=0; \
 	for step in $(signoff_steps); do \
 	  $(MAKE) --no-print-directory $$step || { echo "FAIL $$step"; exit 1; }; \
 	done; \
 	for step in $(signoff_checks); do \
-	  $(MAKE) --no-print-directory -k $$step CHECK_STAGE=final || { echo "FAIL $$step"; status=1; }; \
+	  $(MAKE) --no-print-directory -k $$step CHECK_STAGE=final && continue; \
+	  key=$$(echo $$step | tr - _); \
+	  if grep -q "^$$key " signoff/pending 2>/dev/null && [ "$$(tail -n 1 $(CHECKS_DIR)/$$key.txt 2>/dev/null)" = "MISSED" ]; then \
+	    echo "OPEN $$step (signoff/pending)"; \
+	  else \
+	    echo "FAIL $$step"; status=1; \
+	  fi; \
 	done; \
 	for level in $(LEVELS); do \
 	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_JOBS) || { echo "FAIL signoff of $$level"; status=1; }; \

@@ -7,7 +7,7 @@ CHECK_STAGE ?= 6_place
 # build's files. A missing file fails the check.
 
 .PHONY: checks checks-bad scan-shift scan-shift-lane scan-shift-top scan-shift-bad reset-xcheck reset-xcheck-bad \
-  cell-shares cell-shares-lane cell-shares-top cell-shares-bad
+  cell-shares cell-shares-lane cell-shares-top cell-shares-bad throughput-fixed throughput-fixed-bad
 
 checks: scan-shift reset-xcheck cell-shares
 checks-bad: scan-shift-bad reset-xcheck-bad cell-shares-bad
@@ -97,3 +97,26 @@ cell-shares-bad:
 	  cat $(CHECKS_DIR)/cell_shares_bad.log; echo "the cell share check passed a bad lane"; exit 1; fi
 	@grep -E '^FAIL' $(CHECKS_DIR)/cell_shares_bad.log
 	@echo "the cell share check fails on tests/cases/checks/shares_bad_lane.def, as it must"
+
+# Throughput at fixed chunk lengths and three children a list, against the block's 32 indices a cycle. A run
+# is judged only where the input port can carry that rate. The last line is PASSED or MISSED.
+fixed_runs = fixed160 fixed176 fixed192 fixed200 fixed208 fixed240 fixed256
+throughput-fixed:
+	@mkdir -p $(CHECKS_DIR)
+	@rm -f $(CHECKS_DIR)/fixed/verilator/*.log
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) sim-verilator SIM_BUILD=$(CHECKS_DIR)/fixed \
+	  SIM_THREADS=$(CHECK_THREADS) SIM_RUNS='$(subst $(space),$(comma),$(addprefix +test=,$(fixed_runs)))' \
+	  > $(CHECKS_DIR)/throughput_fixed_runs.log 2>&1 || { tail -12 $(CHECKS_DIR)/throughput_fixed_runs.log; echo "FAIL bench runs"; \
+	  echo "FAIL bench runs" > $(CHECKS_DIR)/throughput_fixed.txt; exit 1; }
+	@python3 scripts/throughput_fixed.py --min 32000 --cases tests/cases --logs $(CHECKS_DIR)/fixed/verilator $(fixed_runs) \
+	  > $(CHECKS_DIR)/throughput_fixed.txt; status=$$?; cat $(CHECKS_DIR)/throughput_fixed.txt; exit $$status
+
+# the check must fail on a run whose log has lost its figure
+throughput-fixed-bad:
+	@mkdir -p $(CHECKS_DIR)/fixed_bad
+	@printf '%s\n' 'checked 0 output slots' 'BENCH PASS' > $(CHECKS_DIR)/fixed_bad/test=fixed176.log
+	@if python3 scripts/throughput_fixed.py --min 32000 --cases tests/cases --logs $(CHECKS_DIR)/fixed_bad fixed176 \
+	  > $(CHECKS_DIR)/throughput_fixed_bad.log 2>&1; then \
+	  cat $(CHECKS_DIR)/throughput_fixed_bad.log; echo "the throughput check passed a log without its figure"; exit 1; fi
+	@grep '^FAIL' $(CHECKS_DIR)/throughput_fixed_bad.log
+	@echo "the throughput check fails on a run log without its figure, as it must"
