@@ -178,7 +178,7 @@ trials, and the design keeps rotation.
        limit. Three dealing rules were built as trials (D1 to D11) and none is in the design: each moves windows off
        rotation, which costs window-link waits where the distributor's beat rate is nearly the limit. Listed as
        open.
-     - The throughput runs at fixed chunk lengths and patterns (Testbench)
+     - The throughput runs at fixed chunk lengths and patterns (Testbench), judged by ``make throughput-fixed``
    * - P5
      - A lane at a 15,200 um2 ceiling gave a die over a 76,000 um2 ceiling, and one spine end must hold five memories
        abreast with escape channels.

@@ -328,7 +328,10 @@ fails that section through its reload cycle alone.
 Not checked
 -----------
 
-The fixed-length runs are not among the twelve runs of ``design.json`` that the sign-off runs, and the monitor
-reads the lanes' internals, which the sign-off's bench check refuses, so both run by hand only. The dealing rule's
+The fixed-length runs are not among the twelve runs of ``design.json`` that the sign-off runs. ``make
+throughput-fixed`` (in ``make signoff``) runs the seven of them in Verilator and holds each to 32,000 indices per
+1,000 cycles wherever the input port can carry that rate, which it can at every one of these lengths (33,000 at 176
+parents, the least). All seven miss, so the check stands in ``signoff/pending`` as ``throughput_fixed``. The monitor
+reads the lanes' internals, which the sign-off's bench check refuses, so it runs by hand only. The dealing rule's
 trials were checked by the bench and, for the last form, by layout; neither had the sign-off's equivalence, mutants
 or deck checks.
