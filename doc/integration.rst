@@ -757,6 +757,6 @@ These parts of the hand-off and of the project's own checks are incomplete:
 * The DRC deck ran on a sample of windows (159 of the top's 792 in top sign-off 7 and 36 of the lane's
   156 in the sign-off of lane run 8), so the clean result covers that sample only. The markers of the
   rules that stock blocks break too (18 rules at the top, 11 in the lane) are not judged.
-* The clean build of commit 2b06b95 (``make signoff``) is used here for the flat timing and the scan
-  chains. Its own sign-off failed only the record check, since that commit held the record of the earlier
-  layouts. The sign-off of the same build from commit 989ffdf (release 1.2) is in the release record.
+* The flat timing and scan chain figures here come from the clean build of commit 2b06b95, whose layouts the
+  clean build of release 1.3 (commit 48480cd) reproduced exactly. That release's ``make signoff`` gave
+  SIGNOFF PASS for the lane and SIGNOFF OPEN for the top on the throughput goal alone (release record).

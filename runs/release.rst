@@ -1,6 +1,61 @@
 Release runs
 ============
 
+Release 1.3
+-----------
+
+``make signoff THREADS=8 SIGNOFF_JOBS=4`` ran on a clean clone of commit 48480cd, with ``build`` a link to an empty
+folder, from 08:27 to 09:46 UTC (1 hour 19 minutes on 15 cores). It built both levels from their RTL, ran the
+project's own checks on the final layouts, the fixed-length throughput check among them, and then the whole sign-off
+of the lane and of the top, one after the other. Its final DEFs are identical to those of lane run 8 and top route 17
+in the project's own build (the same SHA-256), so the figures of those runs stand for the release. The run exited with
+status 0. Release 1.3 is commit 48480cd. Its design, flow, constraints and sign-off configuration are those of release
+1.2, and it adds the fixed-length throughput check and its pending row.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - lane and top to GDS, views and hand-off
+     - done; top 35,934 cells, 0 router markers, lane taps within 0.9 ps at SS and 0.8 ps at FF
+   * - scan shift on the final netlists
+     - pass: both lane chains and all six top chains (chain 4: 10,020 flops)
+   * - four-state reset check, cell shares, floorplan check
+     - pass (lane utilization 52.04%, top hold buffers 1.07%, SLVT 0%)
+   * - bad inputs of the own checks
+     - each fails, as it must (scan shift, reset check, cell shares, flat timing without parasitics, clock figures,
+       unclocked clock pins, lane-tap spread against 0 ps, a throughput log without its figure)
+   * - flat timing, ``func``
+     - setup +28.0 ps at SS, hold +8.3 ps at FF, ``clk`` insertion 394.9 ps at SS, skew 55.1 ps
+   * - flat timing, ``shift``
+     - setup +178.9 ps at SS, hold +8.3 ps at FF
+   * - throughput at fixed chunk lengths
+     - open on its pending row: all seven runs under 32,000 (29,446 to 31,991)
+   * - sign-off of ``nlf_lane``
+     - SIGNOFF PASS (28 passed, the record among them)
+   * - sign-off of ``nlf_top``
+     - SIGNOFF OPEN: 28 passed, the record among them; the goal ``bench_indices_per_kcycle`` (31,995) open on its
+       pending row
+
+.. code-block:: text
+
+   MISS  fixed176    29446  against 32000 (the input port allows 33000)
+   MISS  fixed240    30115  against 32000 (the input port allows 36000)
+   OPEN throughput-fixed (signoff/pending)
+   SIGNOFF PASS nlf_lane: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   PASS  drc          3 of 3 items passed, 2857 s
+   OPEN  goals        2 of 3 items passed, 0 s
+   SIGNOFF OPEN nlf_top (not signed off): 28 passed; open: goals; not applicable: lock, frozen, antenna, rebuilt, faults
+
+The clean clone has no specification lock beside it, so its lock check was not applicable; in the project's folder it
+passes. The same run on commit d177c76 (release 1.2's design with its records), in 1 hour 16 minutes, gave the same
+layouts and verdicts. That run had no fixed-length check yet.
+
+The lane's timing views are written one corner a session. Their clock-to-output arcs differ by corner as the cells do:
+``dist_vld_credit`` at the smallest slew and load reads 346.3 ps at SS, 245.7 ps at TT and 188.3 ps at FF in the views
+of this build. ``signoff run --release`` was not run on the top, whose goal is open.
+
 Release 1.2
 -----------
 
