@@ -148,6 +148,28 @@ pictures-final: $(LANE)/final.def $(TOP)/final.def
 	$(call picture,nlf_lane,final,0.15)
 	$(call picture,nlf_top,final,0.3)
 
+# The whole block, each lane's cells drawn in its own orientation, from any pair of routed DEFs with the
+# lane's outline. The DEFs are not prerequisites, so that a picture never starts a layout run.
+BLOCK_TOP_DEF ?= $(TOP)/final.def
+BLOCK_LANE_DEF ?= $(LANE)/final.def
+BLOCK_PICTURE ?= $(BUILD)/nlf_top/block.png
+PICTURE_PYTHON ?= $(or $(PYTHON_EXE),python3)
+block_lefs = $(sort $(nlf_top_LEFS) $(nlf_lane_LEFS))
+
+.PHONY: picture-block picture-block-bad
+picture-block: flow/picture_block.py
+	@echo "nlf_top: picture of the block from $(BLOCK_TOP_DEF) and $(BLOCK_LANE_DEF)"
+	@$(PICTURE_PYTHON) flow/picture_block.py --top-def $(BLOCK_TOP_DEF) --lane-def $(BLOCK_LANE_DEF) \
+	  $(addprefix --lef ,$(block_lefs)) -o $(BLOCK_PICTURE)
+
+# the picture must fail on a top DEF with a broken component line
+picture-block-bad: flow/picture_block.py
+	@if output=$$($(PICTURE_PYTHON) flow/picture_block.py --top-def tests/cases/picture/top_bad.def \
+	  --lane-def tests/cases/picture/lane.def $(addprefix --lef ,$(CELL_LEFS)) -o $(BLOCK_PICTURE:.png=_bad.png) 2>&1); then \
+	  echo "$$output"; echo "the picture was drawn from a broken DEF"; rm -f $(BLOCK_PICTURE:.png=_bad.png); exit 1; fi; \
+	  echo "$$output" | grep '^error: .*cannot parse component' || { echo "$$output"; exit 1; }
+	@echo "the picture fails on tests/cases/picture/top_bad.def, as it must"
+
 # static drop of the top's floorplan, each lane loaded at its own power (estimates for judging the grid)
 .PHONY: top-drop
 top-drop: $(TOP)/2_floorplan.odb flow/top_drop.tcl
