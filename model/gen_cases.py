@@ -140,6 +140,16 @@ class Case:
     def first_error(self):
         self.emit("F")
 
+    def children_read(self, lane, address, flags=0):
+        """A LANE_CHILDREN read that the bench checks against its own kept-slot count and hold register."""
+        self.emit("H", lane, f"{address:x}", f"{flags:x}")
+
+    def children_across(self, lane):
+        self.emit("G", lane)
+
+    def children_edge(self, lane, side):
+        self.emit("A", lane, side)
+
     def check_registers(self, lanes=True):
         model = self.model
         self.read(0, REG_STATUS, model.status(), 0x7)
@@ -612,7 +622,7 @@ def resets(case):
     case.end()
 
 
-def ring(case):
+def ring(case, finish=True):
     rng = case.rng
     start_up(case)
     case.consumer(CONSUMER_READY)
@@ -684,6 +694,89 @@ def ring(case):
     case.random_chunk(50, uniform(rng, 0, 5))
     case.drain()
     case.check_registers()
+    if finish:
+        case.end()
+
+
+def staggered(case, shares, rounds):
+    """Chunks of 16 windows, each lane's windows carrying its own share of children, so that the lanes'
+    counts pass a given value at different times."""
+    rng = case.rng
+    fill_to_lane(case, 0)
+    for _ in range(-(-rounds // 4)):
+        lengths = []
+        for window in range(16):
+            lengths += spread(rng, shares[window % LANES], 15 if window == 0 else 16)
+        offsets = offsets_from_lengths(0, lengths)
+        case.chunk(ChunkSpec(offsets[-1], case.next_base, rng.randrange(256), offsets,
+                             parent_bits=random_bits(rng, len(lengths))))
+        case.next_base = (case.next_base + len(lengths)) & 0xFFFFFFFF
+
+
+def children(case):
+    model = case.model
+    start_up(case)
+    case.consumer(CONSUMER_READY)
+    for lane in range(LANES):
+        case.children_read(lane, REG_LANE_CHILDREN_HI)
+
+    # lanes 0 to 2 pass 65,536 in turn and are read across it, lane 3 last and unread
+    staggered(case, [2000, 1650, 1350, 1150], 60)
+    for lane in range(3):
+        case.children_across(lane)
+    case.drain()
+    assert all(0x10000 <= model.lane_children[lane] < 0x20000 for lane in range(LANES))
+    case.children_read(3, REG_LANE_CHILDREN_HI)
+
+    # lane 0 holds 0 from its last LO read while its count is past 65,536
+    for address in (REG_LANE_CHILDREN_LO, REG_LANE_CHILDREN_HI):
+        case.write(1, address, 0xFFFF, allowed=False)
+    case.children_read(0, REG_LANE_CHILDREN_HI)
+
+    # ring resets during LO and HI reads, under traffic
+    staggered(case, [600] * LANES, 8)
+    dropped = RING_START_ONLY | RING_DROPPED
+    case.children_read(1, REG_LANE_CHILDREN_HI, dropped)
+    case.delay(35)
+    case.reset(ring=4)
+    case.children_read(1, REG_LANE_CHILDREN_HI)
+    for lane, wait in ((2, 35), (0, 0)):
+        case.children_read(lane, REG_LANE_CHILDREN_LO, dropped)
+        case.delay(wait)
+        case.reset(ring=4)
+        case.children_read(lane, REG_LANE_CHILDREN_HI)
+    case.children_read(1, REG_LANE_CHILDREN_LO)
+    case.children_read(1, REG_LANE_CHILDREN_HI, dropped)
+    case.delay(35)
+    case.reset(ring=4)
+    case.children_read(1, REG_LANE_CHILDREN_HI)
+    case.drain()
+    assert all(model.lane_children[lane] < 0x20000 for lane in range(LANES))
+
+    # core reset alone in mid-traffic, with every lane holding 1 before it
+    for lane in range(LANES):
+        case.children_read(lane, REG_LANE_CHILDREN_LO)
+    staggered(case, [1000] * LANES, 12)
+    case.delay(300)
+    case.reset(core=40)
+    staggered(case, [1400, 1250, 1500, 2000], 56)
+    for lane in (1, 0, 2, 3):
+        case.children_read(lane, REG_LANE_CHILDREN_HI)
+
+    # Lane 3 is read across 65,536 again, then lanes 2 and 1 step across it at the LO read's capture edge
+    # and at the edge before. Lane 0 passes it unread.
+    case.children_across(3)
+    case.children_edge(2, 0)
+    case.children_edge(1, 1)
+    case.drain()
+    assert all(0x10000 <= model.lane_children[lane] < 0x20000 for lane in range(LANES))
+    case.children_read(0, REG_LANE_CHILDREN_HI)
+    for lane in range(LANES):
+        case.children_read(lane, REG_LANE_CHILDREN_LO)
+        case.children_read(lane, REG_LANE_CHILDREN_HI)
+        for address in (REG_LANE_WINDOWS, REG_LANE_ERRORS):
+            case.read(lane + 1, address, model.lane_register(lane, address))
+    case.check_registers(lanes=False)
     case.end()
 
 
@@ -759,6 +852,17 @@ FIXED_PARENTS = (160, 176, 192, 200, 208, 240, 256)
 
 for seed, parents in enumerate(FIXED_PARENTS, start=11):
     RUNS[f"fixed{parents}"] = (seed, lambda case, scale, parents=parents: fixed_lengths(case, parents))
+
+RUNS["children"] = (18, lambda case, scale: children(case))
+
+
+def ring_children(case):
+    """The ring run, then the child count run from a new reset, as one run of the patched lane's bench."""
+    ring(case, finish=False)
+    children(case)
+
+
+RUNS["ring_children"] = (19, lambda case, scale: ring_children(case))
 
 
 def main():
