@@ -1,14 +1,15 @@
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -109,6 +109,45 @@
+@@ -109,6 +109,46 @@
       - 256
       - 17
  
-+``+test=children`` is not among the runs of ``design.json`` either. It reads the two halves of each lane's
++``+test=children`` (release 1.4) reads the two halves of each lane's
 +LANE_CHILDREN count, as LANE_CHILDREN_LO and then LANE_CHILDREN_HI from the hold register that the LO read loads, and
 +checks them against the bench's own count of the slots with ``keep`` set that the lane's output has taken. Chunks of
 +16 windows give each lane a share of children of its own, so the lanes pass 65,536 at different times with all
-+outputs ready. The run takes about 39,000 cycles.
++outputs ready. The run takes about 39,000 cycles. The patched lane's sign-off runs it as ``+test=ring_children``,
++the ring run followed by this one from a new reset, in place of ``+test=ring``.
 +
 +.. list-table::
 +   :header-rows: 1
@@ -46,7 +47,7 @@
  Checks
  ------
  
-@@ -117,8 +156,8 @@
+@@ -117,8 +157,8 @@
  * Each accepted ``outN`` beat has its used slots contiguous from slot 0. A used slot without a child has
    ``window_end`` set, index 0 and ``child_valid`` 0. Slots after the last used slot are clear. A valid beat without a
    used slot fails.
@@ -57,7 +58,7 @@
  * In the sections that a case marks with ``T``, each taken beat that the rule of the interface specification's
    section Beats after two window ends covers must be followed by a valid beat on the same output at the next edge.
    The bench takes a window as dealt once its offset beat and the child validity beats after it have been taken. That
-@@ -283,6 +322,14 @@
+@@ -283,6 +323,14 @@
       - Latency bound (0 for none), print a latency figure, start or end a throughput measurement
     * - ``T on``
       - Start (1) or end (0) a section checked for beats after two window ends

@@ -10,11 +10,11 @@ handoff_files = $(2)/final.odb $(2)/final.gds $(2)/final.v $(2)/final.spef $(2)/
   $(3)/$(1).lef $(foreach corner,SS TT FF,$(3)/$(1)_$(corner).lib) constraints/$(1).sdc
 
 define handoff_level
-cp $(2)/final.odb $(HANDOFF)/$(1).odb
-cp $(2)/final.gds $(HANDOFF)/$(1).gds
-cp $(3)/$(1).lef $(foreach corner,SS TT FF,$(3)/$(1)_$(corner).lib) $(HANDOFF)/
-cp $(2)/final.v $(HANDOFF)/$(1).v
-cp $(2)/final.spef $(HANDOFF)/$(1).spef
+cp $(2)/final.odb $(4)/$(1).odb
+cp $(2)/final.gds $(4)/$(1).gds
+cp $(3)/$(1).lef $(foreach corner,SS TT FF,$(3)/$(1)_$(corner).lib) $(4)/
+cp $(2)/final.v $(4)/$(1).v
+cp $(2)/final.spef $(4)/$(1).spef
 endef
 
 # Each mode's constraints with the mode written in, in place of the NLF_MODE switch. The rule fails
@@ -22,33 +22,45 @@ endef
 define handoff_sdc
 @for mode in $(HANDOFF_MODES); do \
   sed -e 's/^set mode func$$/set mode '$$mode'/' -e '/^if {\[info exists ::env(NLF_MODE)\]} {$$/,/^}$$/d' \
-    constraints/$(1).sdc > $(HANDOFF)/$(1).$$mode.sdc; \
-  if ! grep -q "^set mode $$mode$$" $(HANDOFF)/$(1).$$mode.sdc || grep -q NLF_MODE $(HANDOFF)/$(1).$$mode.sdc; then \
+    constraints/$(1).sdc > $(2)/$(1).$$mode.sdc; \
+  if ! grep -q "^set mode $$mode$$" $(2)/$(1).$$mode.sdc || grep -q NLF_MODE $(2)/$(1).$$mode.sdc; then \
     echo "hand-off: constraints/$(1).sdc does not select its mode as 'set mode func' and an NLF_MODE switch"; exit 1; \
   fi; \
 done
 endef
 
 # port budgets and their clock reference
-handoff_budgets = LEVEL=$(1) REPORT=$(2)/reports/final.txt OUT=$(HANDOFF)/budgets \
-  SDC_FILES="$(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(1).$(mode).sdc)" tclsh scripts/budgets.tcl
+handoff_budgets = LEVEL=$(1) REPORT=$(2)/reports/final.txt OUT=$(3)/budgets \
+  SDC_FILES="$(foreach mode,$(HANDOFF_MODES),$(3)/$(1).$(mode).sdc)" tclsh scripts/budgets.tcl
 
 # files the folder must hold
 handoff_expected = $(foreach level,nlf_lane nlf_top,$(level).odb $(level).gds $(level).lef \
   $(foreach corner,SS TT FF,$(level)_$(corner).lib) $(level).v $(level).spef $(foreach mode,$(HANDOFF_MODES),$(level).$(mode).sdc) \
   budgets/$(level).ports.csv budgets/$(level).clocks.csv) budgets/nlf_top.taps.csv
 
-.PHONY: handoff
-handoff: $(call handoff_files,nlf_lane,$(LANE),$(LANE)/final_views) $(call handoff_files,nlf_top,$(TOP),$(TOP)/views) scripts/budgets.tcl
-	@for file in $^; do test -s $$file || { echo "hand-off: $$file is missing or empty"; exit 1; }; done
-	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)/budgets
-	$(call handoff_level,nlf_lane,$(LANE),$(LANE)/final_views)
-	$(call handoff_level,nlf_top,$(TOP),$(TOP)/views)
-	$(call handoff_sdc,nlf_lane)
-	$(call handoff_sdc,nlf_top)
-	$(call handoff_budgets,nlf_lane,$(LANE))
-	$(call handoff_budgets,nlf_top,$(TOP))
-	@cd $(HANDOFF) && for file in $(handoff_expected); do test -s $$file || { echo "hand-off: $$file was not written"; exit 1; }; done
-	cd $(HANDOFF) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
-	@echo "hand-off in $(HANDOFF):"; cd $(HANDOFF) && find . -type f | sort
+# One release's hand-off in a folder: the folder, then the lane's and the top's build folders and views.
+# Release 1.4 is functional ECO 1; release 1.3's stays beside it.
+define handoff_release
+@for file in $(call handoff_files,nlf_lane,$(2),$(3)) $(call handoff_files,nlf_top,$(4),$(5)) scripts/budgets.tcl; do \
+  test -s $$file || { echo "hand-off: $$file is missing or empty"; exit 1; }; done
+rm -rf $(1)
+mkdir -p $(1)/budgets
+$(call handoff_level,nlf_lane,$(2),$(3),$(1))
+$(call handoff_level,nlf_top,$(4),$(5),$(1))
+$(call handoff_sdc,nlf_lane,$(1))
+$(call handoff_sdc,nlf_top,$(1))
+$(call handoff_budgets,nlf_lane,$(2),$(1))
+$(call handoff_budgets,nlf_top,$(4),$(1))
+@cd $(1) && for file in $(handoff_expected); do test -s $$file || { echo "hand-off: $$file was not written"; exit 1; }; done
+cd $(1) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
+@echo "hand-off in $(1):"; cd $(1) && find . -type f | sort
+endef
+
+.PHONY: handoff handoff-1.3 handoff-1.4
+handoff: handoff-1.4 handoff-1.3
+
+handoff-1.4: $(call handoff_files,nlf_lane,$(LANE_ECO),$(LANE_ECO)/final_views) $(call handoff_files,nlf_top,$(TOP_ECO),$(TOP_ECO)/views)
+	$(call handoff_release,$(HANDOFF),$(LANE_ECO),$(LANE_ECO)/final_views,$(TOP_ECO),$(TOP_ECO)/views)
+
+handoff-1.3: $(call handoff_files,nlf_lane,$(LANE),$(LANE)/final_views) $(call handoff_files,nlf_top,$(TOP),$(TOP)/views)
+	$(call handoff_release,$(HANDOFF)-1.3,$(LANE),$(LANE)/final_views,$(TOP),$(TOP)/views)
