@@ -17,6 +17,24 @@ nlf_lane,setup_slack_ns,0.036541
 nlf_lane,synth_cells,17373
 nlf_lane,timed_endpoints,21338
 nlf_lane,wire_length_um,163092
+nlf_lane_eco,bench_cycles,8343
+nlf_lane_eco,bench_first_index_latency,16
+nlf_lane_eco,bench_indices_per_kcycle,31995
+nlf_lane_eco,bench_latency_worst,16
+nlf_lane_eco,bench_long_indices_per_kcycle,31996
+nlf_lane_eco,cell_area_um2,3398.1
+nlf_lane_eco,core_area_um2,14688.2
+nlf_lane_eco,die_area_um2,14688.2
+nlf_lane_eco,excepted_endpoints,276
+nlf_lane_eco,exceptions,6
+nlf_lane_eco,hold_slack_ns,0.011051
+nlf_lane_eco,max_delays_ns,1
+nlf_lane_eco,period_ns,1
+nlf_lane_eco,power_mw,26.0728
+nlf_lane_eco,setup_slack_ns,0.036804
+nlf_lane_eco,synth_cells,17350
+nlf_lane_eco,timed_endpoints,21402
+nlf_lane_eco,wire_length_um,163570
 nlf_top,bench_cycles,8343
 nlf_top,bench_first_index_latency,16
 nlf_top,bench_indices_per_kcycle,31995
