@@ -151,3 +151,14 @@ eco-flat-timing:
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) flat-timing FLAT_TOP_NETLIST=$(TOP_ECO)/final.v \
 	  FLAT_TOP_SPEF=$(TOP_ECO)/final.spef FLAT_LANE_NETLIST=$(LANE_ECO)/final.v FLAT_LANE_SPEF=$(LANE_ECO)/final.spef \
 	  FLAT_DIR=$(ECO_FLAT_DIR)
+
+# The patched bench must fail on release 1.3's RTL, whose two halves of the child count tear across 65,536.
+.PHONY: eco-bench-tear
+eco-bench-tear: $(ECO_SRC)/applied
+	@mkdir -p $(BUILD)/sim_eco_tear
+	@if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) sim-verilator SIM_BENCH=$(ECO_SRC)/tb/nlf_tb.sv \
+	  SIM_BUILD=$(BUILD)/sim_eco_tear SIM_RUNS=+test=children > $(BUILD)/sim_eco_tear/run.log 2>&1; then \
+	  cat $(BUILD)/sim_eco_tear/run.log; echo "the patched bench passed release 1.3's RTL"; exit 1; fi
+	@grep -h -m1 'BENCH FAIL children: LANE_CHILDREN' $(BUILD)/sim_eco_tear/verilator/*.log \
+	  || { cat $(BUILD)/sim_eco_tear/run.log; echo "the patched bench failed for another reason"; exit 1; }
+	@echo "the patched bench fails on release 1.3's RTL, whose child count tears, as it must"

@@ -149,9 +149,10 @@ pictures-final: $(LANE)/final.def $(TOP)/final.def
 	$(call picture,nlf_top,final,0.3)
 
 # The whole block, each lane's cells drawn in its own orientation, from any pair of routed DEFs with the
-# lane's outline. The DEFs are not prerequisites, so that a picture never starts a layout run.
+# lane's outline, by default release 1.4's (doc/layout_top.png). The DEFs are not prerequisites, so that a
+# picture never starts a layout run.
 BLOCK_TOP_DEF ?= $(TOP)/final.def
-BLOCK_LANE_DEF ?= $(LANE)/final.def
+BLOCK_LANE_DEF ?= $(LANE_ECO)/final.def
 BLOCK_PICTURE ?= $(BUILD)/nlf_top/block.png
 PICTURE_PYTHON ?= $(or $(PYTHON_EXE),python3)
 block_lefs = $(sort $(nlf_top_LEFS) $(nlf_lane_LEFS))
