@@ -2,7 +2,7 @@ Design review
 =============
 
 The plan was reviewed before design work by reviewers who were given only the requirements and the plan, each hunting
-one kind of fault (ordinary operation, limits and errors, budgets). A second reading of the plan added cases S1 to S4.
+one kind of fault (ordinary operation, limits and errors, budgets). A second reading of the plan added cases S1 to S4, and a reading of functional ECO 1 (release 1.4) added E1 and E2.
 Each row gives the failing case, its severity, the fix that the design took, and the test or run that covers it. The
 bench runs are those of the top-level testbench (Testbench, runs), named by their ``+test`` argument.
 
@@ -258,3 +258,15 @@ trials, and the design keeps rotation.
      - The trial's last RTL keeps the six pairwise differences, so one add and a compare come before the choice, and
        the same sums are the update (setup +56 ps at SS on its routed top).
      - The trial's layout
+   * - E1
+     - Release 1.4's child count: a ring reset during a LANE_CHILDREN_LO read drops its response, and the core may or
+       may not have loaded the hold register, so a LANE_CHILDREN_HI read after it can pair with an older low half.
+     - Minor
+     - The Interface specification (Where requests meet) states both outcomes and has firmware read LO again before HI.
+     - ``+test=ring_children`` of the patched bench, which saw both outcomes (lanes 2 and 0)
+   * - E2
+     - Release 1.4's child count: a hold register loaded a cycle late or early tears by one carry when the count passes
+       a multiple of 65,536 in the LO read's own cycle.
+     - Minor
+     - The LO read loads bits 31:16 of the count as it stands in the cycle whose low half it returns.
+     - ``+test=ring_children``, which steps a lane's count across 65,536 in the load cycle and in the cycle before

@@ -15,11 +15,47 @@ the project's own build. The flat timing and the scan check ran on a build of th
 clean checkout, whose final DEF files are identical to the project's. The run records are in
 ``runs/``.
 
+Release 1.4
+-----------
+
+Release 1.4 is release 1.3 with functional ECO 1 on the routed lane (``runs/eco_lane.rst``). A read of
+``LANE_CHILDREN_LO`` now loads the upper half of the lane's child count into a hold register, and
+``LANE_CHILDREN_HI`` returns that register, so the two reads give one consistent count (Interface
+specification, Lane registers). Firmware that reads the count must read LO before HI, and read LO again
+after a ring reset. Every other register and behaviour is unchanged.
+
+.. list-table:: What changed for integration
+   :header-rows: 1
+
+   * - Item
+     - Release 1.3
+     - Release 1.4
+   * - Lane pins, pin order and outline, and the lane's LEF
+     - as described below
+     - unchanged (the LEF files are identical)
+   * - Top database, netlist, placement, wiring, pins and LEF
+     - top route 17
+     - unchanged (the same final DEF)
+   * - Lane netlist, GDS, SPEF and timing views
+     - lane run 8
+     - ECO 1: 164 cells added, 95 removed, none moved or resized
+   * - Top GDS and timing views
+     - with the lane of run 8
+     - merged with the ECO lane's GDS, and written again from its views
+   * - Scan chains 0 to 3 (each lane's chain 0)
+     - 4,855 flops
+     - 4,871 flops (the 16 hold flops)
+
+``make handoff`` gathers release 1.4 in ``build/handoff/`` and release 1.3 in ``build/handoff-1.3/``.
+Unless a table says otherwise, the figures of this manual are those of release 1.3's layouts. The ECO
+left them within the differences that ``runs/eco_lane.rst`` lists.
+
 Hand-off views
 --------------
 
-``make handoff`` gathers the views of both levels in ``build/handoff/`` and fails if any of them is
-missing. ``SHA256SUMS`` lists a checksum of every file.
+``make handoff`` gathers the views of both levels in ``build/handoff/`` (release 1.4) and
+``build/handoff-1.3/`` (release 1.3), and fails if any of them is missing. ``SHA256SUMS`` lists a
+checksum of every file.
 
 .. list-table::
    :header-rows: 1
@@ -624,7 +660,7 @@ top's ports, and their ring chains join the top's ring flops in one chain. The t
 stitched in the order of the clock tree's branches, so that neighbours in the chain hang on the same
 leaf or branch.
 
-.. list-table:: Scan chains (scan shift check on the final netlists of top route 17 and lane run 8)
+.. list-table:: Scan chains (scan shift check on the final netlists of top route 17 with lane run 8, and with ECO 1)
    :header-rows: 1
 
    * - Chain
@@ -635,7 +671,7 @@ leaf or branch.
    * - 0 to 3
      - ``scan_in[N]``, ``scan_out[N]``
      - ``clk``
-     - 4,855 each
+     - 4,871 each in release 1.4, 4,855 in release 1.3
      - lane N's chain 0, from its ``scan_in[0]`` to its ``scan_out[0]``, whose data leaves the chain
        inverted
    * - 4

@@ -443,11 +443,12 @@ Lane registers (nodes 1 to 4)
    * - 0x03
      - LANE_CHILDREN_LO
      - RO
-     - slots with ``keep`` set that left ``outN``, bits 15:0 of a 32-bit count
+     - slots with ``keep`` set that left ``outN``, bits 15:0 of a 32-bit count; a read also loads bits 31:16 of the
+       count into the lane's child count hold register
    * - 0x04
      - LANE_CHILDREN_HI
      - RO
-     - bits 31:16 of that count
+     - the child count hold register (release 1.4); bits 31:16 of the live count in releases 1.3 and earlier
    * - 0x05
      - LANE_ERRORS
      - RO
@@ -457,7 +458,13 @@ Lane registers (nodes 1 to 4)
      - RW
      - 16 bits with no effect
 
-The two halves of a 32-bit count are read separately, so a count that moves between the two reads can tear.
+From release 1.4 the child count is read without tearing. A read of LANE_CHILDREN_LO returns bits 15:0 of the count
+and, in the same core cycle, loads bits 31:16 into the 16-bit hold register. A read of LANE_CHILDREN_HI returns the
+hold register and loads nothing, so an LO read followed by an HI read gives the count as it stood at the LO read,
+however far the count moves in between. The hold register is cleared by the core reset and kept through a ring reset.
+It reads 0 after a core reset until the first LO read, also in the first access after the reset ends. Writes to either
+address are errors and load nothing. In releases 1.3 and earlier LANE_CHILDREN_HI returns bits 31:16 of the live count,
+so a pair of reads can tear where the count passes a multiple of 65,536 between them.
 
 Where requests meet
 -------------------
@@ -492,6 +499,20 @@ Where requests meet
    * - Ring node
      - a second request while one is in flight at that node
      - The second request is dropped.
+   * - Lane child count hold register
+     - a LANE_CHILDREN_LO read and a change of the count in the same core cycle
+     - The read returns bits 15:0 and loads bits 31:16 of the count as it stands before that cycle's change.
+   * - Lane child count hold register
+     - a ring reset during a LANE_CHILDREN_LO access
+     - The access gets no response. The hold register keeps its value if the core had not taken the request before the
+       reset, and holds the new upper half if it had, so firmware reads LO again before HI.
+   * - Lane child count hold register
+     - a ring reset during a LANE_CHILDREN_HI access, or an HI read with no LO read since the core reset
+     - The hold register is unchanged, and an HI read returns it (0 after a core reset).
+   * - Lane child count hold register
+     - a core reset during either access
+     - The access gets an error response unless the core answered before the reset, and the reset clears the hold
+       register in either case.
 
 Lane partition
 --------------

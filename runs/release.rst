@@ -48,6 +48,14 @@ status 0. Release 1.3 is commit 48480cd. Its design, flow, constraints and sign-
    OPEN  goals        2 of 3 items passed, 0 s
    SIGNOFF OPEN nlf_top (not signed off): 28 passed; open: goals; not applicable: lock, frozen, antenna, rebuilt, faults
 
+The final DEFs that release 1.3 rebuilds have these SHA-256 sums (``sha256sum build/nlf_lane/final.def
+build/nlf_top/final.def``), those of the project's build, to which this run's were identical:
+
+.. code-block:: text
+
+   96bd9cd91d738c5aa682464a39121ce6241ee810103e566a6942d95985449118  build/nlf_lane/final.def
+   f77e50b0fff05ed0b8fad90838a643d5f7a7211091084373c050b5d56803afca  build/nlf_top/final.def
+
 The clean clone has no specification lock beside it, so its lock check was not applicable; in the project's folder it
 passes. The same run on commit d177c76 (release 1.2's design with its records), in 1 hour 16 minutes, gave the same
 layouts and verdicts. That run had no fixed-length check yet.
