@@ -43,7 +43,8 @@ signoff-bench: eco-src
 SIGNOFF_JOBS ?= 4
 signoff_steps = lane-gds lane-final-views top-final top-gds top-views eco-lane eco-lane-gds eco-lane-views eco-top handoff
 signoff_checks = checks checks-bad flat-timing flat-timing-bad clock-figures-bad clock-pins-bad tap-spread-bad \
-  throughput-fixed throughput-fixed-bad eco-bench-tear eco-scan-shift eco-cell-shares eco-reset-xcheck eco-flat-timing
+  throughput-fixed throughput-fixed-bad eco-bench-tear eco-top-same eco-top-same-bad eco-scan-shift eco-cell-shares \
+  eco-reset-xcheck eco-flat-timing
 signoff_configs = $(LEVELS) nlf_lane_eco nlf_top_eco
 signoff:
 	@status=0; \

@@ -162,3 +162,23 @@ eco-bench-tear: $(ECO_SRC)/applied
 	@grep -h -m1 'BENCH FAIL children: LANE_CHILDREN' $(BUILD)/sim_eco_tear/verilator/*.log \
 	  || { cat $(BUILD)/sim_eco_tear/run.log; echo "the patched bench failed for another reason"; exit 1; }
 	@echo "the patched bench fails on release 1.3's RTL, whose child count tears, as it must"
+
+# The ECO's top must be release 1.3's layout: its final DEF, netlist and parasitics equal the release's byte for byte.
+# The check must fail when it compares the ECO lane with the release lane.
+define same_files
+@for file in $(3); do \
+  if ! cmp -s $(1)/$$file $(2)/$$file; then echo "FAIL $(2)/$$file differs from $(1)/$$file"; exit 1; fi; \
+  echo "pass $(2)/$$file: $$(sha256sum < $(2)/$$file | cut -c1-16), the same as $(1)/$$file"; \
+done
+endef
+
+.PHONY: eco-top-same eco-top-same-bad
+eco-top-same:
+	$(call same_files,$(TOP),$(TOP_ECO),final.def final.v final.spef)
+
+eco-top-same-bad:
+	@if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) eco-top-same TOP=$(LANE) TOP_ECO=$(LANE_ECO) \
+	  > $(BUILD)/eco_top_same_bad.log 2>&1; then \
+	  cat $(BUILD)/eco_top_same_bad.log; echo "the layout comparison passed two different lanes"; exit 1; fi
+	@grep '^FAIL' $(BUILD)/eco_top_same_bad.log
+	@echo "the layout comparison fails on the release and ECO lanes, as it must"

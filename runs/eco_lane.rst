@@ -122,6 +122,24 @@ tree against the release lane's DEF, and its goals are the change's targets. Its
    PASS  goals        6 of 6 items passed, 0 s
    SIGNOFF PASS nlf_lane_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
+The top's configuration ``signoff/nlf_top_eco.toml`` takes the ECO lane's views and GDS, and the lane's run above for
+the levels check. Its whole sign-off with ``--record`` (``-j 8``) passed 28 checks, DRC on the merged GDS and levels
+among them, with setup +60.6 ps and hold +5.6 ps (estimates, as in top sign-off 7), 1.38% drop and 171.27 mW. It
+failed the frozen check, which refuses a start DEF equal to the final one (``frozen.start is the final layout
+itself``), and the goals that rest on it. The top's DEF, netlist and parasitics are the release's byte for byte, so
+the frozen check now starts from the release top's final netlist (ports, netlist and clock tree, none added, removed or
+resized), and ``make eco-top-same`` compares the three files, failing as it must on the release and ECO lanes. Run
+again on the checks that changed:
+
+.. code-block:: text
+
+   PASS  frozen       3 of 3 items passed, 29 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  drc          3 of 3 items passed, 1705 s
+   fail bench_indices_per_kcycle: 31995 (at least 32000) [open: the top of functional ECO 1 keeps release 1.3's ...]
+
+The throughput goal stays open on its row in ``signoff/pending``, as for release 1.3.
+
 Equivalence proved all 4,940 registers' next states against the patched synthesis. The mutants check caught 30 of 30
 and 20 of 20 control mutants. Before the bench had its check at the load cycle, a hold register loaded one cycle late
 survived the bench's hand mutants, and the check was added (Design review, E2). The first sign-off run failed the

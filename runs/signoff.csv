@@ -53,3 +53,21 @@ nlf_top,setup_slack_ns,0.06055
 nlf_top,synth_cells,28967
 nlf_top,timed_endpoints,45894
 nlf_top,wire_length_um,716724
+nlf_top_eco,bench_cycles,8343
+nlf_top_eco,bench_first_index_latency,16
+nlf_top_eco,bench_indices_per_kcycle,31995
+nlf_top_eco,bench_latency_worst,16
+nlf_top_eco,bench_long_indices_per_kcycle,31996
+nlf_top_eco,cell_area_um2,6186.83
+nlf_top_eco,core_area_um2,13227
+nlf_top_eco,die_area_um2,76812
+nlf_top_eco,excepted_endpoints,740
+nlf_top_eco,exceptions,8
+nlf_top_eco,hold_slack_ns,0.005564
+nlf_top_eco,max_delays_ns,1
+nlf_top_eco,period_ns,1
+nlf_top_eco,power_mw,171.265
+nlf_top_eco,setup_slack_ns,0.06055
+nlf_top_eco,synth_cells,28967
+nlf_top_eco,timed_endpoints,45894
+nlf_top_eco,wire_length_um,716724
