@@ -18,7 +18,9 @@ clean checkout, whose final DEF files are identical to the project's. The run re
 Release 1.4
 -----------
 
-Release 1.4 is release 1.3 with functional ECO 1 on the routed lane (``runs/eco_lane.rst``). A read of
+Release 1.4 (commit d4e4db7) is release 1.3 with functional ECO 1 on the routed lane (``runs/eco_lane.rst``).
+Its lane gives SIGNOFF PASS in its own configuration, and its top SIGNOFF OPEN on the throughput goal alone, as
+release 1.3's does (``runs/release.rst``). A read of
 ``LANE_CHILDREN_LO`` now loads the upper half of the lane's child count into a hold register, and
 ``LANE_CHILDREN_HI`` returns that register, so the two reads give one consistent count (Interface
 specification, Lane registers). Firmware that reads the count must read LO before HI, and read LO again

@@ -1,6 +1,63 @@
 Release runs
 ============
 
+Release 1.4
+-----------
+
+``make signoff THREADS=8 SIGNOFF_JOBS=8`` ran on a clean clone of commit d4e4db7, with ``build`` a link to an empty
+folder, from 16:57 to 18:42 UTC (1 hour 45 minutes on 15 cores, 9.5 GB at most). It built release 1.3's levels from
+their RTL, functional ECO 1 on the routed lane with the top's views and GDS, both hand-off folders, and the project's
+own checks on the layouts of both releases, and then ran the four sign-off configurations one after the other. The run
+exited with status 0. Release 1.4 is commit d4e4db7.
+
+Its final DEFs have the SHA-256 sums of the project's build, release 1.3's among them, so release 1.3 still rebuilds
+exactly and the ECO's lane is that of ``runs/eco_lane.rst``:
+
+.. code-block:: text
+
+   96bd9cd91d738c5aa682464a39121ce6241ee810103e566a6942d95985449118  build/nlf_lane/final.def
+   f77e50b0fff05ed0b8fad90838a643d5f7a7211091084373c050b5d56803afca  build/nlf_top/final.def
+   3943a848c0b8b8a8d0bf70c0a568aff188b37c6d219416b2b874ac0ae8adb839  build/nlf_lane_eco/final.def
+   f77e50b0fff05ed0b8fad90838a643d5f7a7211091084373c050b5d56803afca  build/nlf_top_eco/final.def
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - release 1.3's own checks and bad inputs
+     - as for release 1.3 below; the fixed-length throughput check open on its pending row
+   * - the patched bench on release 1.3's RTL (``eco-bench-tear``)
+     - fails on the torn count, as it must
+   * - the ECO top against release 1.3 (``eco-top-same``, and its bad input)
+     - DEF, netlist and parasitics the same; the two lanes differ, as they must
+   * - scan shift on the ECO's netlists
+     - pass: both lane chains (chain 0: 4,871 flops) and all six top chains
+   * - cell shares of the ECO lane, reset check of the patched RTL
+     - pass (utilization 52.11%)
+   * - flat timing of the ECO's layouts
+     - ``func`` setup +28.0 ps at SS and hold +8.3 ps at FF, ``shift`` +178.9 ps and +8.3 ps
+   * - sign-off of ``nlf_lane`` and ``nlf_top``
+     - SIGNOFF PASS (28 passed) and SIGNOFF OPEN (28 passed, the throughput goal open), as for release 1.3
+   * - sign-off of ``nlf_lane_eco``
+     - SIGNOFF PASS: 29 passed, frozen and record among them
+   * - sign-off of ``nlf_top_eco``
+     - SIGNOFF OPEN: 29 passed, frozen, levels, DRC and record among them; the goal ``bench_indices_per_kcycle``
+       (31,995) open on its pending row
+
+.. code-block:: text
+
+   the patched bench fails on release 1.3's RTL, whose child count tears, as it must
+   pass build/nlf_top_eco/final.def: f77e50b0fff05ed0, the same as build/nlf_top/final.def
+   SIGNOFF PASS nlf_lane_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+   PASS  drc          3 of 3 items passed, 1608 s
+   PASS  levels       1 of 1 items passed, 0 s
+   OPEN  goals        5 of 6 items passed, 0 s
+   SIGNOFF OPEN nlf_top_eco (not signed off): 29 passed; open: goals; not applicable: lock, antenna, rebuilt, faults
+
+The clean clone has no specification lock beside it, so its lock checks were not applicable; in the project's folder
+they pass. ``signoff run --release`` was not run on the tops, whose goal is open.
+
 Release 1.3
 -----------
 
