@@ -56,7 +56,9 @@ exactly and the ECO's lane is that of ``runs/eco_lane.rst``:
    SIGNOFF OPEN nlf_top_eco (not signed off): 29 passed; open: goals; not applicable: lock, antenna, rebuilt, faults
 
 The clean clone has no specification lock beside it, so its lock checks were not applicable; in the project's folder
-they pass. ``signoff run --release`` was not run on the tops, whose goal is open.
+they pass. In the project's build, ``signoff run signoff/nlf_lane_eco.toml --release`` then gave ``SIGNOFF PASS
+nlf_lane_eco: 30 passed`` (the lock among them). ``signoff run --release`` was not run on the tops, whose goal is
+open.
 
 Release 1.3
 -----------
