@@ -73,7 +73,17 @@ $(LANE)/3_scan.odb: $(LANE)/2_floorplan.odb flow/scan_swap.tcl
 $(LANE)/4_gplace.odb: $(LANE)/3_scan.odb flow/global_place.tcl
 	$(call layout,nlf_lane,global_place,4_gplace,DB_IN=$< PLACE_DENSITY=0.62)
 
-$(LANE)/5_stitch.odb: $(LANE)/4_gplace.odb flow/lane_stitch.tcl flow/scan_stitch.tcl
+# Spare cells in clusters on a grid over the whole lane, each grid point moved to the nearest room in four
+# rows, 3 um clear of the SRAMs. A pitch of 25.7 x 22.9 um leaves every point of the rows within 17.2 um of
+# a grid point, and the moves toward the SRAM edges keep the cells beside them within 20 um of a cluster.
+LANE_SPARES = SPARE_REGION="0 0 128.304 114.480" SPARE_PITCH_X=25.661 SPARE_PITCH_Y=22.896 SPARE_SNAP=12.0 \
+  SPARE_MACRO_MARGIN=3.0 SPARE_CLOCK=clk
+
+$(LANE)/4_spares.odb: $(LANE)/4_gplace.odb flow/spare_cells.tcl
+	$(call layout,nlf_lane,spare_cells,4_spares,DB_IN=$< $(LANE_SPARES))
+	head -2 $(LANE)/reports/4_spares.txt
+
+$(LANE)/5_stitch.odb: $(LANE)/4_spares.odb flow/lane_stitch.tcl flow/scan_stitch.tcl
 	$(call layout,nlf_lane,lane_stitch,5_stitch,DB_IN=$<)
 
 $(LANE)/6_place.odb: $(LANE)/5_stitch.odb flow/legalize.tcl
@@ -119,7 +129,19 @@ TOP_PLACE_DENSITY ?= 0.55
 $(TOP)/4_gplace.odb: $(TOP)/3_scan.odb flow/global_place.tcl
 	$(call layout,nlf_top,global_place,4_gplace,DB_IN=$< PLACE_DENSITY=$(TOP_PLACE_DENSITY))
 
-$(TOP)/5_stitch.odb: $(TOP)/4_gplace.odb flow/top_stitch.tcl flow/scan_stitch.tcl
+# Spare cells on a grid over the spine only, where every top cell stands: three columns 21.6 um apart and
+# nine rows 27.1 um apart leave every point within 17.4 um of a grid point. The grid starts 4.5 um below
+# the die, so that its lowest row falls among the cells east of the south register files and the row
+# above it stays within 40 um of them. The points at the spine's ends move to the nearest room 1 um clear
+# of the files.
+TOP_SPARES = SPARE_REGION="128.304 -4.5 193.104 238.986" SPARE_PITCH_X=21.6 SPARE_PITCH_Y=27.165 SPARE_SNAP=12.0 \
+  SPARE_MACRO_MARGIN=1.0 SPARE_CLOCK=clk
+
+$(TOP)/4_spares.odb: $(TOP)/4_gplace.odb flow/spare_cells.tcl
+	$(call layout,nlf_top,spare_cells,4_spares,DB_IN=$< $(TOP_SPARES))
+	head -2 $(TOP)/reports/4_spares.txt
+
+$(TOP)/5_stitch.odb: $(TOP)/4_spares.odb flow/top_stitch.tcl flow/scan_stitch.tcl
 	$(call layout,nlf_top,top_stitch,5_stitch,DB_IN=$<)
 
 $(TOP)/6_place.odb: $(TOP)/5_stitch.odb flow/legalize.tcl
@@ -149,10 +171,10 @@ pictures-final: $(LANE)/final.def $(TOP)/final.def
 	$(call picture,nlf_top,final,0.3)
 
 # The whole block, each lane's cells drawn in its own orientation, from any pair of routed DEFs with the
-# lane's outline, by default release 1.4's (doc/layout_top.png). The DEFs are not prerequisites, so that a
+# lane's outline, by default the final DEFs of this build. The DEFs are not prerequisites, so that a
 # picture never starts a layout run.
 BLOCK_TOP_DEF ?= $(TOP)/final.def
-BLOCK_LANE_DEF ?= $(LANE_ECO)/final.def
+BLOCK_LANE_DEF ?= $(LANE)/final.def
 BLOCK_PICTURE ?= $(BUILD)/nlf_top/block.png
 PICTURE_PYTHON ?= $(or $(PYTHON_EXE),python3)
 block_lefs = $(sort $(nlf_top_LEFS) $(nlf_lane_LEFS))
@@ -239,7 +261,13 @@ $(TOP)/7_htree.odb: $(TOP)/6_place.odb flow/top_htree.tcl $(nlf_top_ROUTER_SETTI
 	cat $(TOP)/reports/7_htree.txt
 
 # lane from placement to GDS, timed at SS for setup and at FF for hold
-lane_stage_common = flow/lane_load.tcl flow/lane_report.tcl flow/checks.tcl
+lane_stage_common = flow/lane_load.tcl flow/lane_report.tcl flow/checks.tcl flow/decaps.tcl
+
+# Decaps take the row gaps within these reaches (um) of each clock cell and of each SRAM or register
+# file. A 2 um reach gives a clock buffer's current the decaps of about two cell widths on either side
+# in its own row and the rows above and below it.
+export DECAP_CLOCK_REACH = 2.0
+export DECAP_MACRO_REACH = 5.0
 lane_corners = FAST_LIBS="$(call lane_libs,FF)"
 
 .PHONY: lane-cts lane-groute lane-route lane-eco lane-final lane-gds lane-final-views lane-signoff

@@ -9,7 +9,8 @@ set setup [gate_slack]
 set hold [tcl::mathfunc::min [worst_slack -min -scene ss] [worst_slack -min -scene ff]]
 puts [format "routed: setup %.1f ps without ring_lane_id, hold %.1f ps" $setup $hold]
 
-# one round of repair, rerouting only what it touched
+# one round of repair, rerouting only what it touched, with the decaps that removing the fill took out
+# placed again
 if {$setup < 0 || $hold < 0} {
   remove_fillers
   set_global_routing_layer_adjustment M2-$::env(TOP_LAYER) 0.25
@@ -19,6 +20,8 @@ if {$setup < 0 || $hold < 0} {
   }
   repair_timing -hold -hold_margin 5
   detailed_placement
+  source $::env(FLOW_DIR)/decaps.tcl
+  place_decaps
   check_placement -verbose
   global_route -end_incremental
   detailed_route -output_drc $::env(STAGE_DIR)/reports/10_eco_drc.rpt -droute_end_iter 64 \

@@ -28,38 +28,26 @@ foreach inst [$block getInsts] {
 }
 
 # outline
-# The core holds the final layout's cells, taps and SRAMs at 52%. The final cell area is the synthesized
-# area with scan grown by what the clock tree, repair and hold buffers added in the last lane run
-# (lane run 5: 3,339.0 um2 final from 2,991.4 um2 synthesized, so 1.116 times). The lane is about 1.11
-# times as wide as it is tall, which keeps the die near 1.3:1 with the spine and the channel; its height
-# is a whole number of rows and leaves 12 um of pin escape above and below the 84 um SRAM columns.
-set growth [expr {3339.0 / 2991.4}]
-set utilization 0.52
-set aspect 1.11
-set tap_distance 25.0
-set tap_master [$db findMaster TAPCELL_ASAP7_75t_R]
-set tap_area [expr {[$tap_master getWidth] * [$tap_master getHeight] / double($dbu * $dbu)}]
-set final_area [expr {$cell_area * $growth + $sram_area}]
-
-# Rows come in multiples of eight, so that the height is also a multiple of the M4 pitch and a mirrored
-# lane's pins stay on the top's tracks: at 425 rows the top's macro placement moved the lanes by up to
-# 42 nm to reach its tracks, and the north lanes out of the core.
-set rows [expr {8 * round(sqrt($final_area / $utilization / $aspect) / $row_height / 8)}]
-set height [expr {$rows * $row_height}]
+# The outline is fixed at release 1.3's, which lane run 5's final cell area set at 52% utilization. Derived
+# from the netlist, the merged register change would add one 0.432 um step to each lane's width and take
+# the die 206 um2 over its ceiling, which leaves 188 um2. Spare cells count as cells in the final
+# utilization and raise it by their share, while decaps and fill do not.
+set width 128.304
+set height 114.480
+set rows [expr {round($height / $row_height)}]
 if {$height < 84.0 + 2 * 12.0} {
   error "a lane height of $height um leaves no pin escape around the SRAM columns"
 }
-set width [expr {$final_area / $utilization / $height}]
-# taps are counted as an endcap pair a row and one tap every two tap distances in alternate rows
-set taps [expr {$rows * (2 + $width / (4 * $tap_distance))}]
-set width [expr {($final_area + $taps * $tap_area) / $utilization / $height}]
 
-# width on a common multiple of the site and the M5 pitch
-set step 0.432
-set width [expr {ceil($width / $step) * $step}]
+# expected final utilization, from the synthesized area grown by what lane run 5's tree and repair added
+set growth [expr {3339.0 / 2991.4}]
+set tap_master [$db findMaster TAPCELL_ASAP7_75t_R]
+set tap_area [expr {[$tap_master getWidth] * [$tap_master getHeight] / double($dbu * $dbu)}]
+set taps [expr {$rows * (2 + $width / (4 * 25.0))}]
+set final_area [expr {$cell_area * $growth + $sram_area + $taps * $tap_area}]
 puts "lane outline: [format %.3f $width] x [format %.3f $height] um ([format %.1f [expr {$width * $height}]] um2),\
-  cells [format %.1f $cell_area] um2 with scan, expected final [format %.1f [expr {$cell_area * $growth}]] um2,\
-  SRAMs [format %.1f $sram_area] um2, estimated taps [format %.1f [expr {$taps * $tap_area}]] um2"
+  cells [format %.1f $cell_area] um2 with scan, expected final [format %.1f [expr {$cell_area * $growth}]] um2\
+  ([format %.1f [expr {100.0 * $final_area / ($width * $height)}]]% with SRAMs and taps, before spares)"
 
 initialize_floorplan -die_area [list 0 0 $width $height] -core_area [list 0 0 $width $height] -site asap7sc7p5t
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
@@ -92,7 +80,7 @@ source $::env(FLOW_DIR)/lane_pins.tcl
 # taps and endcaps
 # Row pieces under 10 um are dropped, which keeps the channels between the SRAM columns free of cells
 # so that the pins there can escape on M5.
-tapcell -distance $tap_distance -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
+tapcell -distance 25.0 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
   -halo_width_x 1.0 -halo_width_y 1.0 -row_min_width 10.0
 
 source $::env(FLOW_DIR)/lane_pdn.tcl

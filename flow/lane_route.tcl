@@ -4,13 +4,18 @@ source $::env(FLOW_DIR)/lane_report.tcl
 set_global_routing_layer_adjustment M2-$::env(TOP_LAYER) 0.25
 global_route -guide_file $::env(STAGE_DIR)/9_route.guide
 
+# decaps into the gaps beside the clock cells and SRAMs, ahead of the wires
+source $::env(FLOW_DIR)/decaps.tcl
+place_decaps
+check_placement -verbose
+
 detailed_route -output_drc $::env(STAGE_DIR)/reports/9_route_drc.rpt -droute_end_iter 64 \
   -bottom_routing_layer M1 -top_routing_layer $::env(TOP_LAYER) -verbose 1
 
 # ASAP7 has no antenna rules, so this only confirms that none are set
 check_antennas -report_file $::env(STAGE_DIR)/reports/9_route_antenna.rpt
 
-# every row filled, in the threshold of its neighbours, without decaps, whose M1 could crowd the wires
+# the rest of every row filled, in the threshold of its neighbours
 filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 check_placement -verbose
 global_connect

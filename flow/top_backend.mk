@@ -16,7 +16,7 @@ $(TOP)/7_htree.odb: $(TOP_LANE_VIEWS)/nlf_lane_SS.lib
 $(TOP)/7_htree.odb: nlf_top_SLOW_LIBS = $(call top_lane_libs,SS)
 $(TOP)/7_htree.odb: export TAP_SPREAD_LIMIT := $(TAP_SPREAD_LIMIT)
 
-top_stage_common = flow/lane_load.tcl flow/lane_report.tcl flow/top_hold.tcl flow/checks.tcl $(nlf_top_ROUTER_SETTINGS) $(TOP_LANE_VIEWS)/nlf_lane_SS.lib \
+top_stage_common = flow/lane_load.tcl flow/lane_report.tcl flow/top_hold.tcl flow/checks.tcl flow/decaps.tcl $(nlf_top_ROUTER_SETTINGS) $(TOP_LANE_VIEWS)/nlf_lane_SS.lib \
   $(TOP_LANE_VIEWS)/nlf_lane_FF.lib
 
 .PHONY: top-cts top-groute top-route top-eco top-final

@@ -82,6 +82,8 @@ if {$setup < 0 || $hold < 0} {
   }
   hold_repair 5
   detailed_placement
+  source $::env(FLOW_DIR)/decaps.tcl
+  place_decaps
   check_placement -verbose
   global_route -end_incremental
   set report $::env(STAGE_DIR)/reports/11_eco_repair.rpt

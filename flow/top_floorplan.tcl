@@ -67,12 +67,16 @@ set escape 4.0
 set lane_gap 2.5
 set south_row [expr {2 * $lane_gap + 5 * $regfile_width + 3 * $escape}]
 set north_row [expr {2 * $lane_gap + 3 * $regfile_width + $table_width + 2 * $escape}]
-# The top's final cells are its synthesized cells with scan, grown by what the clock tree, repair and
-# hold buffers added in top route 14 (5,332.9 um2 from 4,743.5 um2), and the spine holds them, the port
-# buffers and the SRAMs at 60% at most. A top 10% larger in the same spine overflowed at global route.
-set growth [expr {5332.9 / 4743.5}]
-set spine [expr {max($south_row, $north_row, ($cell_area * $growth + $port_area + $sram_area) / 0.60 / $height)}]
-set spine [expr {ceil($spine / 0.432) * 0.432}]
+# The spine is fixed at release 1.3's 64.800 um, which its cells at 60% set (the top's cells with scan
+# grown by the clock tree, repair and hold buffers of top route 14, with the port buffers and SRAMs). One
+# more 0.432 um step would take the die over its ceiling, which leaves 188 um2, and the spare cells
+# that the flow adds after placement must fit in it.
+set spine 64.800
+set spine_cells [expr {($cell_area * 5332.9 / 4743.5 + $port_area + $sram_area) / $height}]
+if {$spine < max($south_row, $north_row)} {
+  error "a spine of $spine um is narrower than its end rows ([format %.3f [expr {max($south_row, $north_row)}]] um)"
+}
+puts "spine: $spine um, [format %.1f [expr {100.0 * $spine_cells / $spine}]]% of it for the synthesized cells at their expected final area"
 set width [expr {2 * $lane_width + $spine}]
 set spine_west $lane_width
 set spine_east [expr {$lane_width + $spine}]

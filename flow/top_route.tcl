@@ -68,10 +68,16 @@ if {$::env(ROUTE_STEP) eq "global"} {
   # reach the cells' M1 pins by V1 only: the router's M1 patches at the pins broke V0.M1.AUX.3 at three
   # cells and corner spacing at four (top sign-off 3 and the first route on the end rows).
   global_route -guide_file $::env(STAGE_DIR)/10_route.guide
+
+  # decaps into the gaps beside the clock cells, H-tree taps, SRAMs and register files, ahead of the wires
+  source $::env(FLOW_DIR)/decaps.tcl
+  place_decaps
+  check_placement -verbose
+
   detailed_route -output_drc $::env(STAGE_DIR)/reports/10_route_drc.rpt -droute_end_iter 64 \
     -bottom_routing_layer M2 -top_routing_layer $::env(TOP_LAYER) -verbose 1
 
-  # every row filled, in the threshold of its neighbours, without decaps, whose M1 could crowd the wires
+  # the rest of every row filled, in the threshold of its neighbours
   filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
   check_placement -verbose
   global_connect

@@ -89,6 +89,7 @@ def main():
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--hold-pattern", default=r"^hold\d+$", help="names the hold repair gives its buffers")
     parser.add_argument("--slvt-pattern", default=r"_SL$")
+    parser.add_argument("--spare-pattern", default=r"^spare_", help="names of the spare cells")
     parser.add_argument("--utilization", type=float, help="target in percent")
     parser.add_argument("--tolerance", type=float, default=2.0, help="points either side of the target")
     args = parser.parse_args()
@@ -103,8 +104,8 @@ def main():
         return 1
 
     area = {"cell": 0.0, "tap": 0.0, "filler": 0.0, "block": 0.0}
-    cells = hold_cells = slvt_cells = 0
-    hold_area = 0.0
+    cells = hold_cells = slvt_cells = spare_cells = 0
+    hold_area = spare_area = 0.0
     for name, master in components:
         width, height, kind = masters[master]
         area[kind] += width * height
@@ -116,6 +117,9 @@ def main():
             hold_area += width * height
         if re.search(args.slvt_pattern, master):
             slvt_cells += 1
+        if re.search(args.spare_pattern, name):
+            spare_cells += 1
+            spare_area += width * height
     if cells == 0:
         print("FAIL cell shares: no standard cells in the DEF")
         return 1
@@ -150,6 +154,8 @@ def main():
         print(f"FAIL {line} (target {args.utilization:g} +/- {args.tolerance:g})")
     else:
         print(f"pass {line} (target {args.utilization:g} +/- {args.tolerance:g})")
+    print(f"spares: {spare_cells} cells, {spare_area:.1f} um2; utilization without them "
+          f"{100.0 * (used - spare_area) / core:.2f}%")
     return 1 if failures else 0
 
 
