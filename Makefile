@@ -14,11 +14,10 @@ include tools/checks.mk
 include flow/checks.mk
 include tools/sim.mk
 -include flow/top_backend.mk
-include flow/eco.mk
 include flow/handoff.mk
 
 # the test command that CI runs
-test ci: model-test signoff-bench eco-bench-tear ci-flow
+test ci: model-test signoff-bench ci-flow
 
 # reference model self-test and the committed cases
 model-test:
@@ -27,25 +26,23 @@ model-test:
 cases:
 	python3 model/gen_cases.py
 
-# sign-off's function checks at each level, and of the lane patched by functional ECO 1
-signoff-bench: eco-src
-	@for level in $(LEVELS) nlf_lane_eco; do \
-	  $(SIGNOFF) run signoff/$$level.toml --only lock,design,bench,coverage,mutants || exit 1; \
+# sign-off's function checks at each level, with the lane's planted faults
+signoff-bench:
+	@for level in $(LEVELS); do \
+	  $(SIGNOFF) run signoff/$$level.toml --only lock,design,bench,coverage,mutants,faults || exit 1; \
 	done
 
-# Every level from its RTL to GDS and the hand-off views, with functional ECO 1 of release 1.4 on the
-# routed lane, the own checks on the final layouts of both releases (scan shift through every chain, cell
-# shares, four-state reset check, flat timing of both levels with the clock figures, throughput at fixed
-# chunk lengths, each with its bad input), then the whole sign-off of each level, lane first, release 1.3
-# before the ECO. Every step runs, and the target fails at the end if any of them failed. A check whose
+# Every level from its RTL to GDS and the hand-off views, the own checks on the final layouts (scan shift
+# through every chain, cell shares, four-state reset check, flat timing of both levels with the clock
+# figures, throughput at fixed chunk lengths, each with its bad input), then the whole sign-off of each
+# level, lane first. Every step runs, and the target fails at the end if any of them failed. A check whose
 # figures were measured and missed counts as open, not failed, while its key (the target's name with
 # underscores) stands in signoff/pending.
 SIGNOFF_JOBS ?= 4
-signoff_steps = lane-gds lane-final-views top-final top-gds top-views eco-lane eco-lane-gds eco-lane-views eco-top handoff
+signoff_steps = lane-gds lane-final-views top-final top-gds top-views handoff
 signoff_checks = checks checks-bad flat-timing flat-timing-bad clock-figures-bad clock-pins-bad tap-spread-bad \
-  throughput-fixed throughput-fixed-bad eco-bench-tear eco-top-same eco-top-same-bad eco-scan-shift eco-cell-shares \
-  eco-reset-xcheck eco-flat-timing
-signoff_configs = $(LEVELS) nlf_lane_eco nlf_top_eco
+  throughput-fixed throughput-fixed-bad
+signoff_configs = $(LEVELS)
 signoff:
 	@status=0; \
 	for step in $(signoff_steps); do \
@@ -66,4 +63,4 @@ signoff:
 	exit $$status
 
 clean:
-	rm -rf $(BUILD)/nlf_lane $(BUILD)/nlf_top $(BUILD)/sim $(BUILD)/signoff $(BUILD)/eco $(BUILD)/nlf_lane_eco $(BUILD)/nlf_top_eco
+	rm -rf $(BUILD)/nlf_lane $(BUILD)/nlf_top $(BUILD)/sim $(BUILD)/signoff

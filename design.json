@@ -80,7 +80,7 @@
       "+test=empty",
       "+test=resets +seed=1 +verilator+rand+reset+2 +verilator+seed+11",
       "+test=resets +seed=2 +ready=60 +verilator+rand+reset+2 +verilator+seed+12",
-      "+test=ring",
+      "+test=ring_children",
       "+test=mixed +seed=4"
     ]
   },

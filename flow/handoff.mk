@@ -38,29 +38,17 @@ handoff_expected = $(foreach level,nlf_lane nlf_top,$(level).odb $(level).gds $(
   $(foreach corner,SS TT FF,$(level)_$(corner).lib) $(level).v $(level).spef $(foreach mode,$(HANDOFF_MODES),$(level).$(mode).sdc) \
   budgets/$(level).ports.csv budgets/$(level).clocks.csv) budgets/nlf_top.taps.csv
 
-# One release's hand-off in a folder: the folder, then the lane's and the top's build folders and views.
-# Release 1.4 is functional ECO 1; release 1.3's stays beside it.
-define handoff_release
-@for file in $(call handoff_files,nlf_lane,$(2),$(3)) $(call handoff_files,nlf_top,$(4),$(5)) scripts/budgets.tcl; do \
-  test -s $$file || { echo "hand-off: $$file is missing or empty"; exit 1; }; done
-rm -rf $(1)
-mkdir -p $(1)/budgets
-$(call handoff_level,nlf_lane,$(2),$(3),$(1))
-$(call handoff_level,nlf_top,$(4),$(5),$(1))
-$(call handoff_sdc,nlf_lane,$(1))
-$(call handoff_sdc,nlf_top,$(1))
-$(call handoff_budgets,nlf_lane,$(2),$(1))
-$(call handoff_budgets,nlf_top,$(4),$(1))
-@cd $(1) && for file in $(handoff_expected); do test -s $$file || { echo "hand-off: $$file was not written"; exit 1; }; done
-cd $(1) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
-@echo "hand-off in $(1):"; cd $(1) && find . -type f | sort
-endef
-
-.PHONY: handoff handoff-1.3 handoff-1.4
-handoff: handoff-1.4 handoff-1.3
-
-handoff-1.4: $(call handoff_files,nlf_lane,$(LANE_ECO),$(LANE_ECO)/final_views) $(call handoff_files,nlf_top,$(TOP_ECO),$(TOP_ECO)/views)
-	$(call handoff_release,$(HANDOFF),$(LANE_ECO),$(LANE_ECO)/final_views,$(TOP_ECO),$(TOP_ECO)/views)
-
-handoff-1.3: $(call handoff_files,nlf_lane,$(LANE),$(LANE)/final_views) $(call handoff_files,nlf_top,$(TOP),$(TOP)/views)
-	$(call handoff_release,$(HANDOFF)-1.3,$(LANE),$(LANE)/final_views,$(TOP),$(TOP)/views)
+.PHONY: handoff
+handoff: $(call handoff_files,nlf_lane,$(LANE),$(LANE)/final_views) $(call handoff_files,nlf_top,$(TOP),$(TOP)/views)
+	@for file in $^ scripts/budgets.tcl; do test -s $$file || { echo "hand-off: $$file is missing or empty"; exit 1; }; done
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/budgets
+	$(call handoff_level,nlf_lane,$(LANE),$(LANE)/final_views,$(HANDOFF))
+	$(call handoff_level,nlf_top,$(TOP),$(TOP)/views,$(HANDOFF))
+	$(call handoff_sdc,nlf_lane,$(HANDOFF))
+	$(call handoff_sdc,nlf_top,$(HANDOFF))
+	$(call handoff_budgets,nlf_lane,$(LANE),$(HANDOFF))
+	$(call handoff_budgets,nlf_top,$(TOP),$(HANDOFF))
+	@cd $(HANDOFF) && for file in $(handoff_expected); do test -s $$file || { echo "hand-off: $$file was not written"; exit 1; }; done
+	cd $(HANDOFF) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
+	@echo "hand-off in $(HANDOFF):"; cd $(HANDOFF) && find . -type f | sort

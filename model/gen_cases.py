@@ -10,7 +10,7 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 from nlf_model import (
-    KIND_CHILD_VALIDITY, KIND_OFFSETS, KIND_PARENT_VALIDITY, LANE_REGISTERS, LANE_WRITABLE, LANES,
+    KIND_CHILD_VALIDITY, KIND_OFFSETS, KIND_PARENT_VALIDITY, LANE_REGISTERS, LANES,
     NlfModel, REG_CHUNKS, REG_CONTROL, REG_DESC_ADDR, REG_ERR_COUNT0, REG_ID, REG_LANE_CHILDREN_HI,
     REG_LANE_CHILDREN_LO, REG_LANE_ERRORS, REG_LANE_ID, REG_LANE_SCRATCH, REG_LANE_STATUS,
     REG_LANE_WINDOWS, REG_SCRATCH, REG_STATUS, REG_WINDOWS, TOP_REGISTERS, TOP_WRITABLE,
@@ -665,7 +665,7 @@ def ring(case, finish=True):
         node = lane + 1
         case.read(node, REG_LANE_ID, 0x4C00 | lane)
         for address in range(LANE_REGISTERS):
-            if address not in LANE_WRITABLE:
+            if not model.lane_write(address):
                 case.write(node, address, 0xFFFF, allowed=False)
         for value in (0xFFFF, 0x0000, 0x1111 * (lane + 1)):
             case.write(node, REG_LANE_SCRATCH, value)
@@ -730,7 +730,7 @@ def children(case):
 
     # lane 0 holds 0 from its last LO read while its count is past 65,536
     for address in (REG_LANE_CHILDREN_LO, REG_LANE_CHILDREN_HI):
-        case.write(1, address, 0xFFFF, allowed=False)
+        case.write(1, address, 0xFFFF, allowed=model.lane_write(address))
     case.children_read(0, REG_LANE_CHILDREN_HI)
 
     # ring resets during LO and HI reads, under traffic
@@ -857,7 +857,7 @@ RUNS["children"] = (18, lambda case, scale: children(case))
 
 
 def ring_children(case):
-    """The ring run, then the child count run from a new reset, as one run of the patched lane's bench."""
+    """The ring run, then the child count run from a new reset, as one run of the bench."""
     ring(case, finish=False)
     children(case)
 

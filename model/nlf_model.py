@@ -200,6 +200,7 @@ class NlfModel:
         self.descriptors = {}
         self.lane_windows = [0] * LANES
         self.lane_children = [0] * LANES
+        self.children_hold = [0] * LANES
         self.lane_errors = [0] * LANES
         self.lane_streams = [[] for _ in range(LANES)]
         self.pending = []
@@ -383,16 +384,25 @@ class NlfModel:
         return values[address]
 
     def lane_register(self, lane, address):
+        """A read of a lane register. A LANE_CHILDREN_LO read loads the count's upper half into the lane's hold
+        register, which LANE_CHILDREN_HI returns."""
         children = self.lane_children[lane] & MASK32
         values = {
             REG_LANE_ID: 0x4C00 | lane,
             REG_LANE_STATUS: 0,
             REG_LANE_WINDOWS: self.lane_windows[lane] & 0xFFFF,
             REG_LANE_CHILDREN_LO: children & 0xFFFF,
-            REG_LANE_CHILDREN_HI: children >> 16,
+            REG_LANE_CHILDREN_HI: self.children_hold[lane],
             REG_LANE_ERRORS: min(self.lane_errors[lane], 0xFFFF),
         }
+        if address == REG_LANE_CHILDREN_LO:
+            self.children_hold[lane] = children >> 16
         return values[address]
+
+    def lane_write(self, address):
+        """Whether a lane takes a write to the register. A write to any other gets an error response and loads
+        nothing, the hold register included."""
+        return address in LANE_WRITABLE
 
     def descriptor_registers(self, tag):
         length, base, level = self.descriptors[tag]

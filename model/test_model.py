@@ -219,6 +219,47 @@ class HandWorked(unittest.TestCase):
         self.assertEqual(ends, model.windows)
 
 
+def one_list_chunks(model, children, count):
+    """Feeds chunks of a single list, each a window of its own on the next lane in rotation."""
+    for _ in range(count):
+        for beat in chunk_beats(ChunkSpec(children, 0, 0, [0, children])):
+            model.feed(beat)
+    model.settle()
+
+
+class ChildCountHold(unittest.TestCase):
+    """LANE_CHILDREN_HI gives the upper half that the lane's last LANE_CHILDREN_LO read loaded."""
+
+    def test_high_half_from_last_low_read(self):
+        low, high = nlf_model.REG_LANE_CHILDREN_LO, nlf_model.REG_LANE_CHILDREN_HI
+        model = NlfModel()
+        one_list_chunks(model, 2000, 32 * 4)
+        self.assertEqual(model.lane_register(0, high), 0)
+        self.assertEqual(model.lane_register(0, low), 64000)
+
+        # the count passes 65,536 after the LO read
+        one_list_chunks(model, 2000, 4)
+        self.assertEqual(model.lane_children, [66000] * 4)
+        self.assertEqual(model.lane_register(0, high), 0)
+        self.assertEqual(model.lane_register(0, high), 0)
+        self.assertEqual(model.lane_register(0, low), 66000 - 0x10000)
+        self.assertEqual(model.lane_register(0, high), 1)
+        self.assertEqual(model.lane_register(1, high), 0)
+
+        # writes are refused and load nothing
+        for address in (low, high):
+            self.assertFalse(model.lane_write(address))
+        self.assertTrue(model.lane_write(nlf_model.REG_LANE_SCRATCH))
+        self.assertEqual(model.lane_register(0, high), 1)
+
+        # a core reset clears the hold, which stays 0 past 65,536 until the next LO read
+        model.reset()
+        one_list_chunks(model, 2000, 34 * 4)
+        self.assertEqual(model.lane_register(2, high), 0)
+        self.assertEqual(model.lane_register(2, low), 68000 - 0x10000)
+        self.assertEqual(model.lane_register(2, high), 1)
+
+
 def merge_in_rotation(model):
     """Takes windows from the lanes in rotation, as the consumer does, and returns the child slots."""
     positions = [0] * 4
@@ -262,12 +303,14 @@ class RotationAgainstDirectFlattening(unittest.TestCase):
 
 
 class NegativeControl(unittest.TestCase):
-    """The hand-worked cases must notice a model that splits at the wrong size or skips the clamp."""
+    """The hand-worked cases must notice a model that splits at the wrong size, skips the clamp or reads
+    LANE_CHILDREN_HI from the live count."""
 
     def run_hand_cases(self):
         result = unittest.TestResult()
         unittest.defaultTestLoader.loadTestsFromTestCase(HandWorked).run(result)
         unittest.defaultTestLoader.loadTestsFromTestCase(RotationAgainstDirectFlattening).run(result)
+        unittest.defaultTestLoader.loadTestsFromTestCase(ChildCountHold).run(result)
         return len(result.failures) + len(result.errors)
 
     def test_wrong_split_size_is_caught(self):
@@ -285,6 +328,21 @@ class NegativeControl(unittest.TestCase):
             self.assertGreater(self.run_hand_cases(), 0)
         finally:
             nlf_model.clamp = saved
+
+    def test_live_high_half_is_caught(self):
+        saved = NlfModel.lane_register
+
+        def live(model, lane, address):
+            value = saved(model, lane, address)
+            if address == nlf_model.REG_LANE_CHILDREN_HI:
+                return model.lane_children[lane] >> 16 & 0xFFFF
+            return value
+
+        NlfModel.lane_register = live
+        try:
+            self.assertGreater(self.run_hand_cases(), 0)
+        finally:
+            NlfModel.lane_register = saved
 
     def test_correct_model_passes(self):
         self.assertEqual(self.run_hand_cases(), 0)

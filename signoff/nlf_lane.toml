@@ -88,3 +88,8 @@ reason = "words held still while the synchronized request or acknowledge that qu
 scheme = "static"
 from = ["ring_lane_id"]
 reason = "the lane number is tied in the top and never changes"
+
+# LANE_CHILDREN_HI from the live count, whose halves tear across 65,536
+[[fault]]
+patch = "tests/faults/children_hi_live.patch"
+fails = "bench"
