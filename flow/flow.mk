@@ -264,10 +264,10 @@ $(TOP)/7_htree.odb: $(TOP)/6_place.odb flow/top_htree.tcl $(nlf_top_ROUTER_SETTI
 lane_stage_common = flow/lane_load.tcl flow/lane_report.tcl flow/checks.tcl flow/decaps.tcl
 
 # Decaps take the row gaps within these reaches (um) of each clock cell and of each SRAM or register
-# file. A 2 um reach gives a clock buffer's current the decaps of about two cell widths on either side
-# in its own row and the rows above and below it.
-export DECAP_CLOCK_REACH = 2.0
-export DECAP_MACRO_REACH = 5.0
+# file, in the cell's own row and the rows above and below it. In the lane they take about 40% of the
+# gaps that fill would take.
+export DECAP_CLOCK_REACH = 5.0
+export DECAP_MACRO_REACH = 10.0
 lane_corners = FAST_LIBS="$(call lane_libs,FF)"
 
 .PHONY: lane-cts lane-groute lane-route lane-eco lane-final lane-gds lane-final-views lane-signoff
