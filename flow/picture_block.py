@@ -21,12 +21,14 @@ ORIENTATIONS = {
 
 # fill and frame colour, drawn in this order
 STYLES = {
+    "decap": (0x8e5bd6, 0x8e5bd6),
     "logic": (0x4caf50, 0x4caf50),
     "register": (0xf0a030, 0xf0a030),
     "clock_cell": (0xff3d8b, 0xff3d8b),
     "macro": (0x3f6fb5, 0x9cc2ff),
     "clock_wire": (0x9a9a40, 0x9a9a40),
     "clock_tree": (0xffff40, 0xffff40),
+    "spare": (0xffffff, 0xffffff),
     "lane": (None, 0xd0d0d0),
     "die": (None, 0xffffff),
     "label": (None, 0x000000),
@@ -203,6 +205,10 @@ def classify(macros, name, cell, drivers):
     macro = macros[cell]
     if macro["class"].startswith("BLOCK"):
         return "macro"
+    if name.startswith("spare_"):
+        return "spare"
+    if cell.startswith("DECAP"):
+        return "decap"
     if macro["class"].startswith(PHYSICAL) or cell.startswith(("FILLER", "TAPCELL", "DECAP")):
         return None
     if name in drivers:
@@ -350,7 +356,7 @@ def main():
     view.save_image_with_options(args.out, args.width, height, 0, 1, 0, target.to_dtype(layout.dbu), False)
 
     for level, boxes in (("top", top_boxes), ("lane", lane_boxes)):
-        print(f"{level} cells: " + ", ".join(f"{len(boxes[key])} {key}" for key in ("logic", "register", "clock_cell", "macro")))
+        print(f"{level} cells: " + ", ".join(f"{len(boxes[key])} {key}" for key in ("logic", "register", "clock_cell", "spare", "decap", "macro")))
     print(f"top clock wires: {segments} segments")
     print(f"{args.out}: {args.width} x {height} pixels, {os.path.getsize(args.out)} bytes")
 
