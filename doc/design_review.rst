@@ -263,10 +263,102 @@ trials, and the design keeps rotation.
        may not have loaded the hold register, so a LANE_CHILDREN_HI read after it can pair with an older low half.
      - Minor
      - The Interface specification (Where requests meet) states both outcomes and has firmware read LO again before HI.
-     - ``+test=ring_children`` of the patched bench, which saw both outcomes (lanes 2 and 0)
+     - ``+test=ring_children``, which saw both outcomes (lanes 2 and 0)
    * - E2
      - Release 1.4's child count: a hold register loaded a cycle late or early tears by one carry when the count passes
        a multiple of 65,536 in the LO read's own cycle.
      - Minor
      - The LO read loads bits 31:16 of the count as it stands in the cycle whose low half it returns.
      - ``+test=ring_children``, which steps a lane's count across 65,536 in the load cycle and in the cycle before
+
+Review of the spare cells and decaps
+------------------------------------
+
+The plan for the base release after ECO 1, which folds the change into the RTL and adds spare cells and decaps to both
+levels, was read for faults before its layout (S1 to S5), and the layouts of lane run 9 and top route 18 were then read
+for the cases below it (S6 to S11).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - An outline derived from the netlist grows with it: the folded change adds 16 flops and 53 gates a lane, one
+       more 0.432 um step of lane width, and the die grows by 2 x 0.432 x 238.986 = 206.5 um2 against 188 um2 of room.
+     - Serious
+     - The lane outline (128.304 x 114.480 um) and the spine (64.800 um) are fixed figures of the floorplan scripts.
+       The spares raise the lane's final utilization by their share, which is given with and without them.
+     - Sign-off goals on ``die_area_um2``; the utilization line of the cell shares check
+   * - S2
+     - With one gate of each kind a cluster, a fix midway between two clusters that needs three NAND2 finds two, and
+       beside an SRAM column one. The kit has no multiplexer cell, so a promise that names one can never be met.
+     - Serious
+     - Two of each gate kind, one XOR2 and one XNOR2, two scan flops and own ties a cluster; every logic cell has a
+       complete cluster within 20 um and two within 40 um.
+     - ``make spares`` on both final layouts, with a cluster missing and a kind absent as its bad inputs
+   * - S3
+     - Spare flops exempted from the scan checks would let a spare used later as a register sit off every chain, a
+       ``dont_touch`` flop stops the clock tree builder, and core-clocked spares cannot serve the ring clock.
+     - Serious
+     - The spare flops sit on core clock leaves without ``dont_touch`` and are stitched by location into the core
+       clock's chains, with no exemption. The ring clock's logic is outside the promise.
+     - Scan shift through every chain of both final layouts (4,909 flops on each lane's chain 0, 10,064 on chain 4);
+       the sign-off's clocks check
+   * - S4
+     - Spares in the RTL would be kit cells that serve no function, and the merged RTL would hold registers that the
+       released lane lacks.
+     - Serious
+     - A flow stage adds the spares after global placement, inputs tied.
+     - The equivalence of the merged lane against release 1.4's ECO lane; the lane's equivalence at placement, which
+       drops the spares as unread; the sign-off's equiv and rtl checks
+   * - S5
+     - No Liberty file of the kit models a decap cell, and the LEF gives only its geometry; decaps inside the register
+       files, or added to a spine that overflowed at global route when 10% larger, have no room.
+     - Serious
+     - Capacitance from a circuit simulation of the kit's netlists at TT; decaps only in the row gaps that fill would
+       take, beside the register files outside their outlines, after global routing, so the placement density and the
+       global routes stay as they are.
+     - Routing, DRC and LVS of both final layouts in their sign-off; the droop estimate in the record
+   * - S6
+     - A spare flop has no reset, so it powers up unknown, and its QN drives the next flop's scan input.
+     - Minor
+     - Its D is on the low tie, so it holds 0 from the first core clock edge, and functional mode never selects the scan
+       input that it drives. The reset check reads the RTL, which holds no spares.
+     - The sign-off's gate-level runs of the final netlist from random and all-ones starts (gatesim); scan shift
+   * - S7
+     - A grid point on an SRAM column or at the spine's end rows has no room, and the cells beside the column or east
+       of the register files are then far from a cluster.
+     - Serious
+     - Each grid point moves to the nearest room within 12 um, 3 um clear of the lane's SRAMs and 1 um clear of the
+       top's register files. The lane's clusters east of the SRAM columns stand beside the tile column's pin edge, and
+       the top's grid starts 4.5 um below the die, so that a cluster stands east of the south register files.
+     - ``make spares`` (worst cell 17.2 um from its nearest cluster in the lane, 17.1 um in the top); the routing check
+   * - S8
+     - Decaps in the congested spine could take M1 that the router needs for pin access.
+     - Minor
+     - The top's signal wires start at M2, decaps take only row gaps, and none is added where a cell stands.
+     - The top's detailed route (0 markers) and its sign-off routing, DRC and LVS
+   * - S9
+     - A repair round after routing removes the fill, and with it the decaps, which are fill cells to the placer.
+     - Minor
+     - The repair rounds of both levels place the decaps again after their detailed placement.
+     - The decap counts of the final layouts in the record, equal to those placed before detailed routing
+   * - S10
+     - The decaps' capacitance is small against the logic's charge of a cycle: with the decaps alone, a lane's logic
+       would droop by 29.3% and the top's by 65.2% in the first cycle, against a budget of 10%.
+     - Serious
+     - None in this release. Decaps in every remaining gap would give 12.0% in a lane and 35.0% in the top, and the
+       cells' own capacitance brings the estimate down by a fifth to a half. Listed as open; the figure is an estimate and not a
+       sign-off figure.
+     - The droop estimate of both levels in ``make signoff``
+   * - S11
+     - A metal-only change that uses a spare leaves it off its tie net, and the spare check then counts the cluster as
+       incomplete.
+     - Minor
+     - None in this release; the check must learn the used spares before the first such change.
+     - Listed among the known weaknesses (README)

@@ -225,8 +225,9 @@ back to back in pairs, and each pin edge faces an escape channel of at least 4 u
 row stands 2.5 um clear of the lanes' edges, where the lanes' reset, ring and scan pins sit. The south row needs
 2 x 2.5 um of clearance, five files of 8.36 um and three channels, 59.184 um once rounded up to the 0.432 um step of
 the cell sites and the M5 pitch. The top's cells need more since validity rows on demand and the window link change
-(Throughput), so the spine's width is set by them (Outline at RTL freeze) and the rows stand centred
-in it. Error collection and the ring node sit at the north end. The input register and the
+(Throughput), so the spine's width was set by them (Outline at RTL freeze) and the rows stand centred
+in it. Since the release with spare cells the spine (64.800 um) and the lane outline (128.304 x 114.480 um) are fixed
+figures of the floorplan scripts, because one more 0.432 um step of either would take the die over its ceiling. Error collection and the ring node sit at the north end. The input register and the
 west lanes' distribution registers sit in the spine's west half, and the east lanes' in its east half, each beside its
 lane's pins.
 
@@ -367,6 +368,71 @@ its pins, the top dropped 1.80%, worst at the east lanes' pins. On the grid abov
 sign-off 6, on top route 15), worst at the register files. SRAM power for the drop analysis is 3 mW per 256x128, 2 mW per 256x64 and 1 mW per
 128x64, estimates since the SRAM models carry none.
 
+Spare cells and decaps
+----------------------
+
+Both levels carry spare cells for a later metal-only change, in clusters that a flow stage adds after global
+placement (``flow/spare_cells.tcl``). A cluster holds two each of INVx1, BUFx2, NAND2x1, NOR2x1, AOI22x1 and OAI22x1,
+one XOR2x1 and one XNOR2x1, two SDFHx1 scan flops and a TIEHIx1 and a TIELOx1 of its own, all RVT (18 cells, 2.33 um2).
+It stands in four abutted rows, 2.322 by 1.080 um, so that it fits the 6.2 um escape channels beside the top's register
+files. A fix of up to about ten gates and two flops anywhere in the core clock's logic then finds the cells in the
+nearest two clusters. The kit has no multiplexer cell, and a multiplexer is built from an AOI22 and an inverter.
+
+The clusters stand on a grid, each point moved to the nearest room in four rows within 12 um, or left out where none
+is. The promise is that every logic cell has a complete cluster within 20 um and two within 40 um, centre to centre.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Grid
+     - Clusters
+     - Spare cells
+     - Clearance from SRAMs and register files
+   * - Lane
+     - 5 x 5 over the outline, 25.661 x 22.896 um
+     - 19 (6 points fall on the SRAM columns)
+     - 342, 44.3 um2
+     - 3 um
+   * - Top
+     - 3 x 9 over the spine, 21.600 x 27.165 um, from 4.5 um below the die
+     - 22 (5 points fall on the end rows)
+     - 396, 51.3 um2
+     - 1 um
+
+A square grid of pitch *p* leaves every point within *p*/sqrt(2) of a grid point, so the 25.7 x 22.9 um grid of the lane
+keeps every cell within 17.2 um of one. The clusters that the SRAM columns push east stand beside the tile column's
+pin edge and keep the cells there within reach. The top's grid starts below the die so that its lowest row falls among
+the cells east of the south register files, and the row above it stays within 40 um of them.
+
+Every spare is named ``spare_<cluster>_<kind>_<index>``, so ``spare_*`` catches them all. The gates' inputs are tied
+to their cluster's own tie cells, the NAND2, AOI22 and XNOR2 inputs high and the others low, and their outputs are
+open. The gates, ties and tie nets are ``dont_touch``. The flops are not, because a ``dont_touch`` flop stops the clock
+tree builder. Each spare flop has its D on the low tie, its clock on the core clock, where the tree builder gives it a
+leaf, and its scan enable on ``scan_en``, and it is stitched into the core clock's chain by location like every other
+flop. A spare flop used later therefore stays on its chain, and the scan checks need no exception. From the first core
+clock edge a spare flop holds 0 (QN 1), and before it, an unknown value that reaches only the next flop's scan input.
+The spare flops serve the core clock alone, so the ring clock's logic is outside the promise. The spares raise the
+lane's final utilization by their share (0.3 points), while the outline stays fixed.
+
+Decaps go where the current is drawn, and only into row space that fill would take, after global routing and before
+detailed routing (``flow/decaps.tcl``). They fill the gaps in the row of each clock buffer, clock gate and H-tree tap,
+and in the rows above and below it, within 5 um of the cell, and the gaps within 10 um of each SRAM and register file,
+whose supply pins run over the whole outline. No cell moves for them, so the placement density and the global routes
+are those of the layout without decaps. The largest cell that fits goes first (DECAPx10 down to DECAPx1), in the
+threshold of the cell to its left.
+
+Their capacitance comes from a circuit simulation of the kit's extracted cell netlists with its TT models at 0.7 V and
+25 C (``scripts/decap_cap.py``): a DECAPx10 holds 5.36 fF (RVT) and 5.42 fF (LVT), about 16.8 fF/um2, and a DECAPx1
+0.56 fF. The budget is a first-cycle droop of at most 10% of VDD (70 mV) for the charge that a level's own logic
+switches in one cycle, taken from the decaps alone. The slow corner's libraries are characterized at 0.63 V, 10% below
+nominal, so a droop within the budget stays inside the voltage at which timing is signed off. The SRAMs are left out,
+since their power comes from typical-only views and their supply pins have decaps of their own. The estimate
+(``scripts/droop.py``) leaves out the cells' own capacitance and the grid's and package's response within the cycle,
+which make it pessimistic, and takes the workload's average power instead of its busiest cycle. It is an estimate and
+not a sign-off figure, and the sign-off's IR check stays static. The figures of the layouts are in the record of lane
+run 9 and top route 18.
+
 Budgets
 -------
 
@@ -393,6 +459,10 @@ Budgets
      - at most 32% of cells
    * - IR drop
      - lane 0.5%, top 2.0%
+   * - Spare cells
+     - a complete cluster within 20 um and two within 40 um of every logic cell
+   * - First-cycle droop
+     - 10% of VDD for the logic's charge of one cycle, from the decaps alone (an estimate)
 
 The SRAM Liberty views are typical only, so SRAM timing carries a 10% derate, and every figure that rests on them is
 an estimate.

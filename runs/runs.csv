@@ -31,3 +31,5 @@ top route 16,top,GDS,+56.6 (extracted),0.0,+9.0 (extracted),"4 at density 0.65, 
 top route 17,top,"GDS, whole sign-off 7: SIGNOFF OPEN, 28 pass, the throughput goal open, recorded",+60.9 (extracted),0.0,+8.5 (extracted),0,"813 (router, first floorplan); 0 (router), 0 (deck)",6186.8,:doc:`top_rows_on_demand`
 lane ECO 1,lane,"functional ECO on lane run 8 to GDS, whole sign-off: SIGNOFF PASS, recorded","+27.4, sign-off +36.8",0.0,"+11.2, sign-off +11.1",0,0,3398.1,:doc:`eco_lane`
 top ECO 1,top,"top route 17 with the ECO lane's views and GDS, whole sign-off: 28 pass, frozen refused a start equal to the final DEF (then passed from the netlist), the throughput goal open, recorded",+60.9 (extracted),0.0,+8.5 (extracted),0,"0 (router), 0 (deck)",6186.8,:doc:`eco_lane`
+lane run 9,lane,"GDS with spare cells and decaps, whole sign-off: SIGNOFF PASS, recorded","+32.0, sign-off +41.2",0.0,"+10.9, sign-off +10.3",0,"0 (router), 0 (deck)",3460.3,:doc:`spares_decaps`
+top route 18,top,"GDS with spare cells and decaps, whole sign-off 8: SIGNOFF OPEN, the throughput goal open, recorded",+56.0 (extracted); sign-off +59.5,0.0,+8.3 (extracted); sign-off +6.4,0,"0 (router), 0 (deck)",6261.9,:doc:`spares_decaps`
