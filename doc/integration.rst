@@ -7,7 +7,9 @@ connects its signal pins on the block's edges, its supplies on the M8 and M9 mes
 pins. The block's ports, stream format, registers and resets are specified in the Interface
 specification, and its structure in the Design plan.
 
-This manual describes the layout of top route 17 with lane run 8, both built from commit 2b06b95. Each
+Release 1.5 (top route 18 with lane run 9) keeps the outlines, pins, supplies and clock structure of release 1.3,
+and its own figures are in Release 1.5 below and in the record of its layouts. The rest of this manual describes
+the layout of top route 17 with lane run 8, both built from commit 2b06b95. Each
 table names the run its figures come from: top route 17 for the top, lane run 8 for the lane, the flat
 timing of top route 17 and lane run 8 for both levels together, and the whole sign-off runs of those
 layouts (top sign-off 7, and the sign-off of lane run 8). Both sign-off runs read the final GDS files of
@@ -15,48 +17,99 @@ the project's own build. The flat timing and the scan check ran on a build of th
 clean checkout, whose final DEF files are identical to the project's. The run records are in
 ``runs/``.
 
-Release 1.4
+Release 1.5
 -----------
 
-Release 1.4 (commit d4e4db7) is release 1.3 with functional ECO 1 on the routed lane (``runs/eco_lane.rst``).
-Its lane gives SIGNOFF PASS in its own configuration, and its top SIGNOFF OPEN on the throughput goal alone, as
-release 1.3's does (``runs/release.rst``). A read of
-``LANE_CHILDREN_LO`` now loads the upper half of the lane's child count into a hold register, and
-``LANE_CHILDREN_HI`` returns that register, so the two reads give one consistent count (Interface
-specification, Lane registers). Firmware that reads the count must read LO before HI, and read LO again
-after a ring reset. Every other register and behaviour is unchanged.
+Release 1.5 is a new base release of both levels, laid out again from the RTL with functional ECO 1 folded in, and
+with spare cells and decaps in both levels (record of lane run 9 and top route 18, ``runs/spares_decaps.rst``). The
+registers behave as in release 1.4: a read of ``LANE_CHILDREN_LO`` loads the upper half of the lane's child count into
+a hold register, and ``LANE_CHILDREN_HI`` returns that register, so the two reads give one consistent count (Interface
+specification, Lane registers). Firmware that reads the count must read LO before HI, and read LO again after a ring
+reset. The next logic change is to be made in metal only, with the spares below and the base layers of this release.
 
 .. list-table:: What changed for integration
    :header-rows: 1
 
    * - Item
-     - Release 1.3
      - Release 1.4
-   * - Lane pins, pin order and outline, and the lane's LEF
+     - Release 1.5
+   * - Lane outline (128.304 x 114.480 um), pins, pin order and pin shapes
      - as described below
-     - unchanged (the LEF files are identical)
-   * - Top database, netlist, placement, wiring, pins and LEF
-     - top route 17
-     - unchanged (the same final DEF)
-   * - Lane netlist, GDS, SPEF and timing views
-     - lane run 8
-     - ECO 1: 164 cells added, 95 removed, none moved or resized
-   * - Top GDS and timing views
-     - with the lane of run 8
-     - merged with the ECO lane's GDS, and written again from its views
+     - unchanged
+   * - Die outline, top pins and supply mesh
+     - as described below
+     - unchanged
+   * - Netlists, placement, wiring, GDS, parasitics and timing views of both levels
+     - release 1.3's top, and the lane of ECO 1
+     - new layouts (lane run 9, top route 18)
+   * - Spare cells
+     - none
+     - 19 clusters in each lane and 22 in the spine, named ``spare_*`` (below)
+   * - Decaps
+     - none
+     - in the row gaps beside clock cells, SRAMs and register files (below)
    * - Scan chains 0 to 3 (each lane's chain 0)
-     - 4,855 flops
-     - 4,871 flops (the 16 hold flops)
+     - 4,871 flops
+     - 4,909 flops (the 38 spare flops of the lane)
+   * - Scan chain 4 (the top's own core flops)
+     - 10,020 flops
+     - 10,064 flops (the 44 spare flops of the spine)
 
-``make handoff`` gathers release 1.4 in ``build/handoff/`` and release 1.3 in ``build/handoff-1.3/``.
-Unless a table says otherwise, the figures of this manual are those of release 1.3's layouts. The ECO
-left them within the differences that ``runs/eco_lane.rst`` lists.
+``make handoff`` gathers release 1.5 in ``build/handoff/``. Releases 1.3 and 1.4 are built from their own commits
+(README, Releases). Unless a table says otherwise, the figures of this manual are those of release 1.3's layouts, which
+the record of lane run 9 and top route 18 compares with release 1.5's.
+
+Spare cells and decaps
+----------------------
+
+Each cluster holds 18 cells in four abutted rows, 2.322 by 1.080 um: two each of ``INVx1``, ``BUFx2``, ``NAND2x1``,
+``NOR2x1``, ``AOI22x1`` and ``OAI22x1``, one ``XOR2x1`` and one ``XNOR2x1``, two ``SDFHx1`` scan flops, and a
+``TIEHIx1`` and a ``TIELOx1`` of the cluster's own (all ``_ASAP7_75t_R``). The clusters stand on a grid over the
+lane (5 x 5 points, 25.661 x 22.896 um, 19 with room) and over the top's spine (3 x 9 points, 21.600 x 27.165 um, 22
+with room). Every logic cell of both final layouts has a complete cluster within 20 um and two within 40 um
+(``make spares``, and the record of lane run 9 and top route 18).
+
+.. list-table:: Spare cells
+   :header-rows: 1
+
+   * - Name
+     - Cell
+     - Connections
+   * - ``spare_<c>_inv_0``, ``_1``; ``spare_<c>_buf_0``, ``_1``
+     - ``INVx1``, ``BUFx2``
+     - input on ``spare_<c>_low``, output open
+   * - ``spare_<c>_nand2_0``, ``_1``; ``spare_<c>_aoi22_0``, ``_1``; ``spare_<c>_xnor2_0``
+     - ``NAND2x1``, ``AOI22x1``, ``XNOR2x1``
+     - inputs on ``spare_<c>_high``, output open
+   * - ``spare_<c>_nor2_0``, ``_1``; ``spare_<c>_oai22_0``, ``_1``; ``spare_<c>_xor2_0``
+     - ``NOR2x1``, ``OAI22x1``, ``XOR2x1``
+     - inputs on ``spare_<c>_low``, output open
+   * - ``spare_<c>_flop_0``, ``_1``
+     - ``SDFHx1``
+     - D on ``spare_<c>_low``, clock on a core clock leaf, SE on ``scan_en``, SI and QN on the core clock's scan
+       chain
+   * - ``spare_<c>_tiehi_0``, ``spare_<c>_tielo_0``
+     - ``TIEHIx1``, ``TIELOx1``
+     - drive ``spare_<c>_high`` and ``spare_<c>_low``
+
+A metal-only change may cut a spare's input from its tie net and connect it to the design, connect a spare's output,
+and reconnect a spare flop's D and QN. It must leave every cell, the ties included, in place, keep the base layers,
+and keep the spare flops on their clock leaves and chains: a spare flop that takes a function stays on its chain, whose
+order and length the scan check then reads as before. ``spare_*`` names every spare, for the frozen comparison of such
+a change. The spare gates, ties and tie nets are ``dont_touch``, and the spare flops are not. A spare flop holds 0
+(QN 1) from the first core clock edge after power-up. The spares serve the core clock only, and the ring clock's logic
+is outside their promise.
+
+Decaps (``decap_<n>``, ``DECAPx1`` to ``DECAPx10`` of either threshold) stand in the row gaps within 5 um of each clock
+buffer, clock gate and H-tree tap, in its row and the rows above and below it, and within 10 um of each SRAM and
+register file. They take only space that fill would otherwise take, and have supply pins only. Their first-cycle droop
+estimate, with its budget, is in the record. It is an estimate, not a sign-off figure.
 
 Hand-off views
 --------------
 
-``make handoff`` gathers the views of both levels in ``build/handoff/`` (release 1.4) and
-``build/handoff-1.3/`` (release 1.3), and fails if any of them is missing. ``SHA256SUMS`` lists a
+``make handoff`` gathers the views of both levels in ``build/handoff/`` (release 1.5), and fails if any of
+them is missing. ``SHA256SUMS`` lists a
 checksum of every file.
 
 .. list-table::
@@ -673,13 +726,13 @@ leaf or branch.
    * - 0 to 3
      - ``scan_in[N]``, ``scan_out[N]``
      - ``clk``
-     - 4,871 each in release 1.4, 4,855 in release 1.3
+     - 4,909 each in release 1.5 (38 spare flops), 4,871 in release 1.4, 4,855 in release 1.3
      - lane N's chain 0, from its ``scan_in[0]`` to its ``scan_out[0]``, whose data leaves the chain
        inverted
    * - 4
      - ``scan_in[4]``, ``scan_out[4]``
      - ``clk``
-     - 10,020
+     - 10,064 in release 1.5 (44 spare flops), 10,020 before
      - the top's own flops
    * - 5
      - ``scan_in[5]``, ``scan_out[5]``
@@ -774,19 +827,21 @@ Open items
 ----------
 
 The block is not signed off. The lane passes its whole sign-off, and gave SIGNOFF PASS with 28 checks on
-run 8. Top sign-off 7 gave SIGNOFF OPEN, with 28 checks passed, DRC, LVS, routing, IR and levels among
-them, and the throughput goal open. The deck's rules M6.W.2 and V7.M7.EN.1, which the top's supply
-stacks broke in release 1.0, now pass. The item still open is the row of ``signoff/pending``:
+run 9. Top sign-off 8 gave SIGNOFF OPEN, with 28 checks passed, DRC, LVS, routing, IR and levels among
+them, and the throughput goal open. The items still open are the row of ``signoff/pending`` and the droop estimate:
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Figure (top sign-off 7)
+     - Figure
    * - Throughput
      - 31,995 indices per 1,000 cycles against 32,000 on the bench workload, which allows no idle slot.
        Of its 15 idle output slots, 14 come from the output encoding's two window ends a beat and 1 from
        a cycle with no beat at the distributor's input.
+   * - First-cycle droop (an estimate)
+     - 29.3% of VDD in a lane and 65.2% in the top from the decaps alone, against a budget of 10%
+       (record of lane run 9 and top route 18)
 
 These parts of the hand-off and of the project's own checks are incomplete:
 

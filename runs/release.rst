@@ -1,6 +1,73 @@
 Release runs
 ============
 
+Release 1.5
+-----------
+
+``make signoff THREADS=8 SIGNOFF_JOBS=8`` ran on a clean clone of commit 19af9ec, with ``build`` a link to an empty
+folder, from 22:21 to 23:17 UTC (56 minutes on 15 cores, 8.5 GB at most). It built both levels from their RTL with the
+spare cells and decaps, the hand-off folder, and the project's own checks on the final layouts, then ran the whole
+sign-off of the lane and of the top, one after the other, and the droop estimate from their power. The run exited with
+status 0. Release 1.5 is commit 19af9ec.
+
+Its final DEFs are identical to those of lane run 9 and top route 18 (``runs/spares_decaps.rst``), built from commit
+15ad20b, whose design files are the same:
+
+.. code-block:: text
+
+   9b79c374bb19ac3ac0a2c5826cc0b5584ba606f5434ba662ac8b7a4521742178  build/nlf_lane/final.def
+   2375594918c8926801dea7cb45586ff39b72e88ac664edc034914f391fbcc7ee  build/nlf_top/final.def
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - scan shift through every chain
+     - pass: both lane chains (chain 0: 4,909 flops with the 38 spare flops) and all six top chains (chain 4: 10,064)
+   * - four-state reset check, cell shares
+     - pass; lane utilization 52.53%, 52.23% without the spares; hold buffers 4.11% and 1.29%
+   * - flat timing of both levels
+     - ``func`` setup +32.4 ps at SS and hold +10.2 ps at FF, ``shift`` +123.4 ps and +10.2 ps; insertion 435.8 ps,
+       skew 55.4 ps at SS
+   * - throughput at fixed chunk lengths
+     - open on its pending row, as in release 1.4
+   * - spare cells of both levels
+     - pass: 19 and 22 clusters, worst logic cell 17.2 and 17.1 um from its nearest cluster, 35.8 and 36.9 um from
+       its second
+   * - every bad input
+     - fails, as it must
+   * - sign-off of ``nlf_lane``
+     - SIGNOFF PASS: 29 passed, the planted fault, DRC, LVS and record among them
+   * - sign-off of ``nlf_top``
+     - SIGNOFF OPEN: 28 passed, levels, DRC, LVS and record among them; the goal ``bench_indices_per_kcycle``
+       (31,995) open on its pending row
+   * - droop estimate
+     - lane 29.3% and top 65.2% of VDD from the decaps alone, against a budget of 10% (an estimate); the estimate
+       fails on its bad inputs, as it must
+
+.. code-block:: text
+
+   scan shift: all 6 chains pass
+   XCHECK PASS: 400 core and 40 ring cycles after reset, every control output known
+   OPEN throughput-fixed (signoff/pending)
+   PASS  faults       1 of 1 items passed
+   SIGNOFF PASS nlf_lane: 29 passed; not applicable: lock, frozen, antenna, rebuilt, levels
+   PASS  drc          3 of 3 items passed, 1422 s
+   OPEN  goals        2 of 3 items passed, 0 s
+   SIGNOFF OPEN nlf_top (not signed off): 28 passed; open: goals; not applicable: lock, frozen, antenna, rebuilt, faults
+   the droop estimate fails on tests/cases/decaps/report_no_power.json and lane_no_decaps.def, as it must
+
+The clean clone has no specification lock beside it, so its lock checks were not applicable; in the project's folder
+they pass. In the project's folder, on a build whose lane DEF has the checksum above, ``signoff run
+signoff/nlf_lane.toml --release`` gave ``SIGNOFF PASS nlf_lane: 30 passed`` (the lock, the planted fault and the
+record among them). ``signoff run --release`` was not run on the top, whose goal is open.
+
+The older releases still build from their commits. On a clean clone of commit d4e4db7, ``make lane-final-views
+top-final eco-lane THREADS=8`` gave the final DEFs of release 1.3's lane and top and of the ECO lane with the
+SHA-256 sums listed under Release 1.4 (96bd9cd9..., f77e50b0..., 3943a848...). Release 1.3's commit holds the same
+design files as that release's part of commit d4e4db7. Their sign-off was not run again.
+
 Release 1.4
 -----------
 
