@@ -19,7 +19,7 @@ include flow/spares.mk
 include flow/decaps.mk
 
 # the test command that CI runs
-test ci: model-test signoff-bench ci-flow
+test ci: model-test signoff-bench idle-counts idle-bad ci-flow
 
 # reference model self-test and the committed cases
 model-test:
@@ -36,14 +36,14 @@ signoff-bench:
 
 # Every level from its RTL to GDS and the hand-off views, the own checks on the final layouts (scan shift
 # through every chain, cell shares, four-state reset check, flat timing of both levels with the clock
-# figures, throughput at fixed chunk lengths, spare cells, each with its bad input), then the whole
+# figures, throughput at fixed chunk lengths, idle slots by cause, spare cells, each with its bad input), then the whole
 # sign-off of each level, lane first, and the droop estimate from the sign-off's power. Every step runs, and the target fails at the end if any of them failed. A check whose
 # figures were measured and missed counts as open, not failed, while its key (the target's name with
 # underscores) stands in signoff/pending.
 SIGNOFF_JOBS ?= 4
 signoff_steps = lane-gds lane-final-views top-final top-gds top-views handoff
 signoff_checks = checks checks-bad flat-timing flat-timing-bad clock-figures-bad clock-pins-bad tap-spread-bad \
-  throughput-fixed throughput-fixed-bad spares spares-bad
+  throughput-fixed throughput-fixed-bad idle-counts idle-bad spares spares-bad
 signoff_configs = $(LEVELS)
 signoff:
 	@status=0; \

@@ -24,6 +24,19 @@ package nlf_idle_causes;
   localparam int REMAINDER = 19;
   localparam int CAUSES = 20;
 
+  // a taken beat that closes two windows: the edges at which the expansion made it and the output
+  // took it, whether the next record was held at the expansion's input then, the children of its two
+  // windows (with the slots of the first in the beat) and of the next window (-1 for none)
+  typedef struct {
+    longint taken;
+    longint made;
+    bit     record_ready;
+    int     first_children;
+    int     first_slots;
+    int     second_children;
+    int     next_children;
+  } two_ends_beat_t;
+
   function automatic string cause_name(input int cause);
     case (cause)
       CHILD: return "child";
@@ -112,7 +125,8 @@ module nlf_lane_idle
 
   input  longint     cycle,
   output logic [39:0] edge_codes,
-  output logic        edge_error
+  output logic        edge_error,
+  output logic        ends_error
 );
 
   typedef logic [39:0] codes_t;
@@ -163,10 +177,35 @@ module nlf_lane_idle
   logic   two_ends_before;
   logic   record_error = 1'b0;
 
+  // for each beat, whether the expansion closed two windows in it, whether the next record was held
+  // at the expansion's input in that cycle, and the cycle, through the same registers as the codes
+  typedef struct packed {
+    logic        two_ends;
+    logic        record_ready;
+    logic [63:0] made;
+  } info_t;
+
+  info_t compare_info;
+  info_t encode_info;
+  info_t skid_info;
+  info_t out_info;
+
+  // every taken beat that closes two windows
+  two_ends_beat_t two_ends_beats[$];
+  int             open_children = 0;
+  bit             next_wanted = 1'b0;
+  logic           info_error = 1'b0;
+
   always @(posedge clk) begin
     codes_t expand_codes;
     codes_t slot_codes;
     int     starved;
+
+    info_t  expand_info;
+    info_t  slot_info;
+    int     closed;
+    int     sizes[2];
+    int     first_slots;
 
     if (!rst_n) begin
       two_ends_before <= 1'b0;
@@ -174,6 +213,13 @@ module nlf_lane_idle
       encode_codes <= all_slots(REMAINDER);
       skid_codes <= all_slots(REMAINDER);
       out_codes <= all_slots(REMAINDER);
+      compare_info <= '0;
+      encode_info <= '0;
+      skid_info <= '0;
+      out_info <= '0;
+      open_children = 0;
+      next_wanted = 1'b0;
+      info_error <= 1'b0;
       record_error <= 1'b0;
       dealt_cycle.delete();
       foreach (dealer_history[position]) dealer_history[position] = REMAINDER;
@@ -193,17 +239,64 @@ module nlf_lane_idle
         expand_codes = all_slots(starved);
       end
 
+      expand_info.two_ends = active_valid && second_closes;
+      expand_info.record_ready = win_valid;
+      expand_info.made = 64'(cycle);
+
       // intersect
-      if (beat_taken || !encode_valid) slot_codes = encode_codes;
+      slot_info = '0;
+      if (beat_taken || !encode_valid) begin
+        slot_codes = encode_codes;
+        slot_info = encode_info;
+      end
       else if (skid_full) slot_codes = all_slots(OUTPUT_HELD);
       else if (child_request && !child_grant && !child_forward) slot_codes = all_slots(CHILD_BEAT);
       else slot_codes = all_slots(CHILD_STREAM);
 
       two_ends_before <= step && active_closes && second_closes;
-      if (!compare_hold) compare_codes <= expand_codes;
-      if (!encode_hold) encode_codes <= compare_codes;
-      if (beat_taken) skid_codes <= slot_codes;
-      if (out_ready || !out_valid) out_codes <= skid_full ? skid_codes : slot_codes;
+      if (!compare_hold) begin
+        compare_codes <= expand_codes;
+        compare_info <= expand_info;
+      end
+      if (!encode_hold) begin
+        encode_codes <= compare_codes;
+        encode_info <= compare_info;
+      end
+      if (beat_taken) begin
+        skid_codes <= slot_codes;
+        skid_info <= slot_info;
+      end
+      if (out_ready || !out_valid) begin
+        out_codes <= skid_full ? skid_codes : slot_codes;
+        out_info <= skid_full ? skid_info : slot_info;
+      end
+
+      // windows closed by the taken beat: the first closure fills in the next window of the last
+      // two-end beat, and a beat that closes two must be one that the expansion made so
+      if (out_valid && out_ready) begin
+        closed = 0;
+        first_slots = 0;
+        for (int slot = 0; slot < 8; slot++) begin
+          if (out_keep[slot]) open_children++;
+          if (closed == 0 && (out_keep[slot] || out_window_end[slot])) first_slots++;
+          if (out_window_end[slot]) begin
+            if (closed < 2) sizes[closed] = open_children;
+            if (closed == 0 && next_wanted) begin
+              two_ends_beats[two_ends_beats.size() - 1].next_children = open_children;
+              next_wanted = 1'b0;
+            end
+            closed++;
+            open_children = 0;
+          end
+        end
+        if ((closed == 2) != out_info.two_ends || closed > 2) info_error <= 1'b1;
+        if (closed == 2) begin
+          two_ends_beats.push_back('{taken: cycle, made: longint'(out_info.made), record_ready: out_info.record_ready,
+                                     first_children: sizes[0], first_slots: first_slots,
+                                     second_children: sizes[1], next_children: -1});
+          next_wanted = 1'b1;
+        end
+      end
 
       // window bookkeeping, which fails on a record that was never dealt or outran the front end
       if (record_take) begin
@@ -218,6 +311,7 @@ module nlf_lane_idle
   // codes of the slots that leave at this edge, checked against the beat itself
   always_comb begin
     edge_error = record_error;
+    ends_error = info_error & rst_n;
     if (!out_valid) begin
       edge_codes = out_codes;
       for (int slot = 0; slot < 8; slot++)
@@ -237,6 +331,12 @@ module nlf_lane_idle
 
 endmodule
 
+// The expansion's signal for a new record at its input; release 1.0's RTL, which has no record
+// copy, names it win_valid.
+`ifndef NLF_IDLE_RECORD_VALID
+`define NLF_IDLE_RECORD_VALID record_valid
+`endif
+
 // Runs the testbench and counts every lane's idle output slots by cause, over exactly the edges
 // that the testbench counts in its throughput figure.
 module nlf_idle_monitor
@@ -250,12 +350,14 @@ module nlf_idle_monitor
 
   wire clk = u_bench.clk;
 
-  longint cycle = 0;
+  // the testbench's count of core clock edges, which it raises at each edge before its checks
+  longint cycle = 1;
 
   always @(posedge clk) cycle <= cycle + 1;
 
   wire [3:0][39:0] edge_codes;
   wire [3:0]       edge_error;
+  wire [3:0]       ends_error;
 
 `define NLF_LANE_IDLE(n) \
   nlf_lane_idle #(.LANE(n)) u_lane``n ( \
@@ -270,7 +372,7 @@ module nlf_idle_monitor
     .compare_hold(u_bench.dut.u_lane``n.u_back.u_expand.compare_hold), \
     .encode_hold(u_bench.dut.u_lane``n.u_back.u_expand.encode_hold), \
     .encode_valid(u_bench.dut.u_lane``n.u_back.u_expand.encode_valid), \
-    .win_valid(u_bench.dut.u_lane``n.u_back.u_expand.record_valid), \
+    .win_valid(u_bench.dut.u_lane``n.u_back.u_expand.`NLF_IDLE_RECORD_VALID), \
     .record_take(u_bench.dut.u_lane``n.u_back.u_expand.record_take), \
     .beat_taken(u_bench.dut.u_lane``n.u_back.u_intersect.beat_taken), \
     .skid_full(u_bench.dut.u_lane``n.u_back.u_out_packer.skid_full), \
@@ -302,7 +404,8 @@ module nlf_idle_monitor
     .dealer_lane_ready(u_bench.dut.u_dealer.lane_ready), \
     .cycle(cycle), \
     .edge_codes(edge_codes[n]), \
-    .edge_error(edge_error[n]) \
+    .edge_error(edge_error[n]), \
+    .ends_error(ends_error[n]) \
   );
 
   `NLF_LANE_IDLE(0)
@@ -314,19 +417,19 @@ module nlf_idle_monitor
 
   // the slots of each edge, held for the falling edge that follows
   logic [3:0][39:0] taken_codes;
+  longint           taken_edge;
   logic             checking = 1'b0;
 
   always @(posedge clk) begin
     taken_codes <= edge_codes;
+    taken_edge <= cycle;
     checking <= u_bench.phase == PHASE_RUNNING;
     if (checking && edge_error != 4'b0)
       stop($sformatf("lanes %b: slots %h disagree with their causes, or a record was not dealt or came faster than the front end allows",
                      edge_error, edge_codes));
+    if (checking && ends_error != 4'b0)
+      stop($sformatf("lanes %b: a taken beat's window ends disagree with the expansion's flag for two ends", ends_error));
   end
-
-  longint counts[LANES][CAUSES];
-  longint last_busy_cycles = 0;
-  bit     was_measuring = 1'b0;
 
   // what the distributor does at each edge, and the rows on the validity links
   localparam int DEALER_STATES = 10;
@@ -337,8 +440,6 @@ module nlf_idle_monitor
   int     dealer_state;
   int     taken_dealer_state;
   logic   validity_row;
-  longint dealer_counts[DEALER_STATES];
-  longint validity_rows;
 
   always_comb begin
     if (u_bench.dut.u_dealer.split_busy && !u_bench.dut.u_dealer.split_near) dealer_state = 8;
@@ -363,48 +464,145 @@ module nlf_idle_monitor
     $finish;
   endfunction
 
-  function automatic void report();
-    longint children = 0;
-    longint cycles = u_bench.busy_cycles;
+  // Every edge that the testbench counts while it measures, in order. The testbench's span ends
+  // before the drain, so the figure covers the first of these edges, and the rest are the drain.
+  typedef struct {
+    longint           edge_cycle;
+    logic [3:0][39:0] codes;
+    int               dealer;
+    logic             validity_row;
+  } covered_edge_t;
+
+  covered_edge_t covered[$];
+  int            covered_at[longint];
+  longint        last_busy_cycles = 0;
+  bit            was_measuring = 1'b0;
+
+  function automatic string cause_list(input longint causes[CAUSES]);
+    string line = "";
+    for (int cause = 1; cause < CAUSES; cause++)
+      if (causes[cause] != 0) line = {line, $sformatf(" %s %0d", cause_name(cause), causes[cause])};
+    return line;
+  endfunction
+
+  // slots by cause of the covered edges from first to last - 1, checked to add up to eight a lane
+  function automatic void count_edges(input int first, input int last, input string label, input bit all_lanes,
+                                      output longint children);
+    longint counts[LANES][CAUSES];
+    longint idle_total = 0;
+    children = 0;
+    foreach (counts[lane, cause]) counts[lane][cause] = 0;
+    for (int index = first; index < last; index++)
+      for (int lane = 0; lane < LANES; lane++)
+        for (int slot = 0; slot < 8; slot++)
+          counts[lane][int'(covered[index].codes[lane][5*slot +: 5])]++;
     for (int lane = 0; lane < LANES; lane++) begin
-      string  line = "";
       longint idle = 0;
-      for (int cause = 1; cause < CAUSES; cause++) begin
-        idle += counts[lane][cause];
-        if (counts[lane][cause] != 0) line = {line, $sformatf(" %s %0d", cause_name(cause), counts[lane][cause])};
-      end
+      for (int cause = 1; cause < CAUSES; cause++) idle += counts[lane][cause];
+      if (counts[lane][CHILD] + idle != 8 * (last - first))
+        stop($sformatf("lane %0d has %0d slots over %0d cycles", lane, counts[lane][CHILD] + idle, last - first));
       children += counts[lane][CHILD];
-      if (counts[lane][CHILD] + idle != 8 * cycles)
-        stop($sformatf("lane %0d has %0d slots over %0d cycles", lane, counts[lane][CHILD] + idle, cycles));
-      $display("IDLE lane %0d cycles %0d children %0d idle %0d:%s", lane, cycles, counts[lane][CHILD], idle, line);
+      idle_total += idle;
+      if (all_lanes || idle != 0)
+        $display("IDLE %slane %0d cycles %0d children %0d idle %0d:%s", label, lane, last - first, counts[lane][CHILD],
+                 idle, cause_list(counts[lane]));
     end
-    if (children != u_bench.busy_indices)
-      stop($sformatf("%0d children counted against the figure's %0d", children, u_bench.busy_indices));
-    $display("IDLE total cycles %0d children %0d idle %0d", cycles, children, 32 * cycles - children);
+    $display("IDLE %stotal cycles %0d children %0d idle %0d", label, last - first, children, idle_total);
+  endfunction
+
+  // each beat of the span that left slots unused because it closed two windows, with the sizes of its
+  // windows and the next one, and whether the next record was ready when the expansion made the beat
+  function automatic void list_two_ends(input int span);
+    longint beats = 0, slots = 0, ready_beats = 0, ready_slots = 0, third_slots = 0, fourth_beats = 0, fourth_slots = 0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      two_ends_beat_t list[$];
+      case (lane)
+        0: list = u_lane0.two_ends_beats;
+        1: list = u_lane1.two_ends_beats;
+        2: list = u_lane2.two_ends_beats;
+        default: list = u_lane3.two_ends_beats;
+      endcase
+      foreach (list[entry]) begin
+        int    index, idle, next_slots, fills;
+        string next, ready;
+        if (!covered_at.exists(list[entry].taken)) continue;
+        index = covered_at[list[entry].taken];
+        if (index >= span) continue;
+        idle = 0;
+        for (int slot = 0; slot < 8; slot++)
+          idle += int'(covered[index].codes[lane][5*slot +: 5] == 5'(TWO_ENDS));
+        if (idle == 0) continue;
+        next_slots = list[entry].next_children > 0 ? list[entry].next_children : 1;
+        if (list[entry].next_children < 0) next = "none";
+        else next = $sformatf("%0d", list[entry].next_children);
+        if (list[entry].record_ready) ready = "ready";
+        else ready = "not ready";
+        $display("IDLE two_ends lane %0d made at edge %0d taken at %0d, windows %0d (%0d slots in the beat) and %0d, idle %0d, next window %s, next record %s",
+                 lane, list[entry].made, list[entry].taken, list[entry].first_children, list[entry].first_slots,
+                 list[entry].second_children, idle, next, ready);
+        beats++;
+        slots += idle;
+        if (list[entry].record_ready && list[entry].next_children >= 0) begin
+          fills = next_slots < idle ? next_slots : idle;
+          ready_beats++;
+          ready_slots += idle;
+          third_slots += fills;
+          if (fills < idle) begin
+            fourth_beats++;
+            fourth_slots += idle - fills;
+          end
+        end
+      end
+    end
+    $display("IDLE two_ends total beats %0d slots %0d; next record ready in %0d beats (%0d slots), a third window fills %0d of them; %0d beats (%0d slots) would need a fourth",
+             beats, slots, ready_beats, ready_slots, third_slots, fourth_beats, fourth_slots);
+  endfunction
+
+  function automatic void report();
+    longint children;
+    longint drain_children;
+    longint span = u_bench.span_cycles;
+    longint dealer_counts[DEALER_STATES];
+    longint validity_rows = 0;
+    if (span > covered.size())
+      stop($sformatf("the span has %0d cycles, and only %0d were covered", span, covered.size()));
+    if (covered.size() != u_bench.busy_cycles)
+      stop($sformatf("%0d covered edges counted against the testbench's %0d", covered.size(), u_bench.busy_cycles));
+    count_edges(0, int'(span), "", 1'b1, children);
+    if (children != u_bench.span_indices)
+      stop($sformatf("%0d children counted against the figure's %0d", children, u_bench.span_indices));
+    foreach (dealer_counts[state]) dealer_counts[state] = 0;
+    for (int index = 0; index < span; index++) begin
+      dealer_counts[covered[index].dealer]++;
+      validity_rows += longint'(covered[index].validity_row);
+    end
     begin
       string line = "";
       for (int state = 0; state < DEALER_STATES; state++)
         if (dealer_counts[state] != 0) line = {line, $sformatf(" %s %0d", DEALER_NAMES[state], dealer_counts[state])};
-      $display("IDLE distributor cycles %0d:%s validity_rows %0d", cycles, line, validity_rows);
+      $display("IDLE distributor cycles %0d:%s validity_rows %0d", span, line, validity_rows);
     end
+    list_two_ends(int'(span));
+    if (span < covered.size()) $display("IDLE drain from edge %0d", covered[span].edge_cycle);
+    count_edges(int'(span), covered.size(), "drain ", 1'b0, drain_children);
+    if (children + drain_children != u_bench.busy_indices)
+      stop($sformatf("%0d children counted over the span and the drain against the testbench's %0d", children + drain_children,
+                     u_bench.busy_indices));
   endfunction
 
-  // the testbench counts an edge in its figure by raising busy_cycles at that edge
+  // the testbench counts an edge by raising busy_cycles at that edge
   always @(negedge clk) begin
     longint busy_cycles;
     busy_cycles = u_bench.busy_cycles;
     if (u_bench.measuring && !was_measuring) begin
-      foreach (counts[lane, cause]) counts[lane][cause] = 0;
-      foreach (dealer_counts[state]) dealer_counts[state] = 0;
-      validity_rows = 0;
+      covered.delete();
+      covered_at.delete();
       last_busy_cycles = busy_cycles;
     end
     if (busy_cycles == last_busy_cycles + 1) begin
-      for (int lane = 0; lane < LANES; lane++)
-        for (int slot = 0; slot < 8; slot++)
-          counts[lane][int'(taken_codes[lane][5*slot +: 5])]++;
-      dealer_counts[taken_dealer_state]++;
-      validity_rows += longint'(validity_row);
+      covered_at[taken_edge] = covered.size();
+      covered.push_back('{edge_cycle: taken_edge, codes: taken_codes, dealer: taken_dealer_state,
+                          validity_row: validity_row});
     end else if (busy_cycles != last_busy_cycles && was_measuring) begin
       stop($sformatf("busy_cycles moved from %0d to %0d in one edge", last_busy_cycles, busy_cycles));
     end
