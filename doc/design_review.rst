@@ -362,3 +362,36 @@ for the cases below it (S6 to S11).
      - Minor
      - None in this release; the check must learn the used spares before the first such change.
      - Listed among the known weaknesses (README)
+
+Review of the throughput measurement
+------------------------------------
+
+A reading of the throughput figure's definition (Testbench, Figures) against the workload's case file, before the plan
+for three windows a beat, found T1; the idle counts of the fixed-length runs under the changed bench found T2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - The span ended with the cycle in which the first lane to finish took the final beat of its last window. On the
+       workload that lane is lane 3, whose 29,863 children in the span are 8 x 3,733 - 1, so its final beat holds 7 and
+       one slot of the span is idle whatever the RTL does: the figure could not pass 31,999 on a span of 3,733 cycles
+       (checked on the case file and on a run of the earlier bench, runs/throughput.rst).
+     - Serious
+     - The span now ends before that cycle, as it starts after the fill, and nothing else in the count changed.
+       Release 1.5's design files give 31,996 (14 idle slots, all ``two_ends``), release 1.0's RTL 31,950 (185 idle
+       slots), so the rule still fails a design that loses slots.
+     - The bench's workload, long and fixed-length runs, and ``make idle-counts`` and ``make idle-release10``
+       (commit ceec27a's bench and monitor); ``make idle-bad``, whose measurement that ends early must fail
+   * - T2
+     - ``fixed160`` and ``fixed192`` still lose 40 and 8 slots to an empty expansion cycle after a beat that closed
+       two windows in all eight slots while the next record waited, which the reload copy was to remove.
+     - Minor
+     - None in this release; the cause was not looked into. The losses at these lengths are mostly the dealing's.
+     - ``make idle-counts`` (``two_ends_reload`` in the span's counts)

@@ -836,9 +836,11 @@ them, and the throughput goal open. The items still open are the row of ``signof
    * - Item
      - Figure
    * - Throughput
-     - 31,995 indices per 1,000 cycles against 32,000 on the bench workload, which allows no idle slot.
-       Of its 15 idle output slots, 14 come from the output encoding's two window ends a beat and 1 from
-       a cycle with no beat at the distributor's input.
+     - 31,996 indices per 1,000 cycles against 32,000 on the bench workload, which allows no idle slot,
+       measured with the bench of commit ceec27a, which leaves out the pipeline fill and the drain (31,995
+       before, with the drain's slot counted). All 14 idle output slots come from the output encoding's two
+       window ends a beat. The bench change left the design files, views and layouts of release 1.5 as they
+       were.
    * - First-cycle droop (an estimate)
      - 29.3% of VDD in a lane and 65.2% in the top from the decaps alone, against a budget of 10%
        (record of lane run 9 and top route 18)

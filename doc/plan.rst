@@ -207,6 +207,23 @@ two windows on one lane within four deals. Where the beat rate is nearly the lim
 gains: a chunk of 176 parents is 16 beats for 528 children, so 32 indices a cycle would need a beat in 97% of cycles.
 The figures are in the record of the throughput runs (Throughput: fixed chunk lengths and idle slots).
 
+Throughput measurement and three windows a beat
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The target of 32 indices a cycle is a sustained rate, and the bench measures it over the cycles in which every lane is
+busy, without the pipeline fill before each lane's first slot and without the drain, from the cycle in which the first
+lane to finish takes the final beat of its last window (Testbench, Figures). That beat holds what the case leaves for
+the lane after its whole beats, and no design can fill it. With the drain in the span, the workload's lane 3 ended
+the span with a beat of 7 children, so the figure could not pass 31,999 there.
+
+Measured so, release 1.5's design gives 31,996 on the workload. All 14 idle slots of the span come from beats that
+close two windows (Interface specification, Output streams): five beats in lanes 0 and 2, and in each the next
+window's record was already at the expansion's input and held more children than the beat had slots left. By that
+count a third window a beat would fill all 14 slots and none would need a fourth. This is a count of one run, not a
+measurement of the change, which would move the beats after it. The fixed chunk lengths lose no slot this way; their
+losses are those of the dealing above. The next release is to let a lane's beat hold up to three windows; the figures
+are in the record of the throughput runs (Throughput: fixed chunk lengths and idle slots, The drain in the span).
+
 Floorplan
 ---------
 

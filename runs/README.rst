@@ -36,7 +36,9 @@ on the revised floorplan, is recorded in :doc:`top_end_rows`, route 14 with the 
 Lane run 8 and top routes 16 and 17, with validity rows on demand and the window link change, are in
 :doc:`top_rows_on_demand`. Functional ECO 1 of release 1.4 on lane run 8, with the top that takes its views,
 is in :doc:`eco_lane`. The equivalence of the mainline's merged lane with that ECO lane is in :doc:`merge_equiv`, and
-lane run 9 and top route 18, release 1.5's layouts with spare cells and decaps, are in :doc:`spares_decaps`. A
+lane run 9 and top route 18, release 1.5's layouts with spare cells and decaps, are in :doc:`spares_decaps`. The
+bench of commit ceec27a, whose throughput figure leaves out the drain, and the count of what a third window a beat
+would recover are in :doc:`throughput` (The drain in the span). A
 route's slack
 is that of its global route on the router's estimates, its overflow counts the gcell edges over the
 capacity that the layer adjustments leave, and its markers are the router's faults after detailed

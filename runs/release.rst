@@ -1,6 +1,44 @@
 Release runs
 ============
 
+Release 1.5 with the bench of commit ceec27a
+--------------------------------------------
+
+Commit ceec27a changes the bench alone: its throughput figure leaves out the drain as it leaves out the fill (Testbench,
+Figures; ``runs/throughput.rst``, The drain in the span). Release 1.5's design files, views and layouts are unchanged,
+so neither level was laid out again and their whole sign-off was not rerun. In the project's folder, with the build of
+the release run above, these checks were rerun on 2026-12-25 at both levels, with ``-j 4`` and an output folder of
+their own:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Result
+   * - ``signoff run signoff/nlf_lane.toml --only bench,placement,goals --record``
+     - SIGNOFF PARTIAL, 3 passed: bench 16 of 16, placement, goals (``die_area_um2``); figures recorded in
+       ``runs/signoff.csv``, of which only ``bench_indices_per_kcycle`` moved (31,995 to 31,996)
+   * - ``signoff run signoff/nlf_top.toml --only bench,placement,goals --record``
+     - SIGNOFF PARTIAL, 2 passed (bench 16 of 16, placement) and goals open on ``bench_indices_per_kcycle``
+       (31,996, at least 32,000) with its pending row; figures recorded, only that one moved
+   * - ``signoff run signoff/nlf_lane.toml --only lock,design,bench,coverage,mutants,gatesim,faults``
+     - SIGNOFF PARTIAL, 7 passed: coverage 100% of lines and branches, gatesim 24 of 24, mutants 30 of 30 and
+       20 of 20, the planted fault caught
+   * - ``signoff run signoff/nlf_top.toml --only lock,design,bench,coverage,mutants,gatesim,faults``
+     - SIGNOFF PARTIAL, 6 passed (faults N/A, none listed): coverage 100% of lines and 99.8% of branches, gatesim
+       24 of 24, mutants 29 of 30 and 19 of 20, the two survivors those of ``tb/README.rst``
+
+.. code-block:: text
+
+   OPEN  goals        2 of 3 items passed, 0 s
+           fail bench_indices_per_kcycle: 31996 (at least 32000) [open: 31,996 against 32,000, ...]
+   figures: bench_indices_per_kcycle=31996 bench_first_index_latency=16 bench_cycles=8343 bench_latency_worst=16
+   bench_long_indices_per_kcycle=31996 die_area_um2=76812 core_area_um2=13227 cell_area_um2=6261.9
+
+The size, equivalence, layout, deck, timing, power, IR, levels and record checks were not rerun, since nothing that
+they read changed; their results are those of the release run above. ``make throughput-fixed`` with this bench gives
+the seven fixed-length figures of ``runs/throughput.rst`` (all under 32,000, open on their pending row).
+
 Release 1.5
 -----------
 

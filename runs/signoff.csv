@@ -1,7 +1,7 @@
 name,figure,value
 nlf_lane,bench_cycles,8343
 nlf_lane,bench_first_index_latency,16
-nlf_lane,bench_indices_per_kcycle,31995
+nlf_lane,bench_indices_per_kcycle,31996
 nlf_lane,bench_latency_worst,16
 nlf_lane,bench_long_indices_per_kcycle,31996
 nlf_lane,cell_area_um2,3460.27
@@ -19,7 +19,7 @@ nlf_lane,timed_endpoints,21478
 nlf_lane,wire_length_um,162713
 nlf_top,bench_cycles,8343
 nlf_top,bench_first_index_latency,16
-nlf_top,bench_indices_per_kcycle,31995
+nlf_top,bench_indices_per_kcycle,31996
 nlf_top,bench_latency_worst,16
 nlf_top,bench_long_indices_per_kcycle,31996
 nlf_top,cell_area_um2,6261.88

@@ -8,6 +8,10 @@ exactly the cycles that the figure covers (``tb/nlf_idle_monitor.sv``, Testbench
 one length at three children a list to see how strict rotation shares the windows. All runs in the first two sections are
 Verilator runs of commit f5603e3 (release 1.0's RTL), with all outputs ready.
 
+Every figure before the section The drain in the span was measured with the bench's earlier span, which ended with the
+cycle in which the first lane took the final beat of its last window. That section gives the figures with the drain
+left out.
+
 Fixed chunk lengths
 -------------------
 
@@ -324,6 +328,195 @@ latency run checks it on 28 such beats in a section of its own, which catches th
 window of at least seven beats, a next window dealt at least 64 cycles before) were set from runs of the changed RTL:
 with first windows of four to six beats the window reader's three cycles a record still leave gaps. The release 1.0 RTL
 fails that section through its reload cycle alone.
+
+The drain in the span
+---------------------
+
+Runs in this section are Verilator 5.046 runs with all outputs ready: the bench and monitor of commit e811300 on
+release 1.5's design files (the earlier span), and those of commit ceec27a, which leaves out the drain, on release 1.5's
+design files (``make idle-counts``) and on release 1.0's RTL of commit e49b9ae (``make idle-release10``).
+
+Figures of the earlier span
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Between its ``M 1`` and ``M 0`` lines the workload's case file expects 30,126, 30,308, 30,359 and 29,871 children on
+lanes 0 to 3, in 548, 548, 547 and 547 windows, none of them empty. In the run of e811300's bench the span had 3,733
+covered cycles, and lane 3 took 29,863 children in it. Its other 8 children came in its first beat, before the span
+started (the span waits for every lane's first slot), and none after it: the span ended with the cycle (edge 3,865) in
+which lane 3 took the final beat of its last window, which held 7 children. The monitor counted that beat's empty slot
+as ``deal_input``, since the staging FIFO was empty at the end of the stream. 29,863 is 8 x 3,733 - 1, and it is not a
+multiple of 8, so while lane 3 takes a whole first beat before the span and ends it, one slot of lane 3 is idle in any
+span, whatever the RTL does. A span of 3,733 cycles then allows at most (32 x 3,733 - 1) x 1000 / 3,733 = 31,999 by the
+bench's integer division. All of this agrees with the reading that led to the change.
+
+The rule
+~~~~~~~~
+
+The span now ends before the cycle in which the first lane to finish takes the final beat of its last window in the
+measurement, as it starts after the fill (Testbench, Figures). Nothing else in the count changed. The bench keeps, for
+each lane, the covered cycles and indices before its latest beat with a window end, and at ``M 0`` takes those of the
+lane that finished first; a measurement that ends before any lane has finished fails the run. The monitor keeps every
+covered edge, counts the span's edges as the figure does and the rest apart as the drain, and still accounts for every
+slot of both (Testbench, Idle slots).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Earlier span
+     - Without the drain
+     - Span cycles
+     - Idle slots in the span, by cause
+     - Drain
+   * - Workload, release 1.0's RTL (e49b9ae)
+     - 31,949
+     - 31,950
+     - 3,741
+     - 185: ``deal_validity`` 45, ``deal_stream`` 40, ``two_ends_reload`` 40, ``late_record`` 34, ``child_stream``
+       16, ``two_ends`` 10
+     - 1 cycle, 28 children; lane 3's final beat of 4, 4 slots ``deal_input``
+   * - Workload, release 1.5's design files
+     - 31,995
+     - 31,996
+     - 3,732
+     - 14: ``two_ends`` 14 (lane 0 12, lane 2 2)
+     - 1 cycle, 31 children; lane 3's final beat of 7, 1 slot ``deal_input``
+   * - ``long``, release 1.5
+     - 31,996
+     - 31,996
+     - 4,640
+     - 16: ``child_stream`` 16 (lane 0)
+     - 1 cycle, 32 children
+
+Release 1.0's RTL still misses the goal by 50 indices per 1,000 cycles: the rule takes out the drain's slots and
+nothing that a design loses. The earlier count of 189 slots on that RTL (Idle slots of the workload, above) is the 185
+of the span and the 4 of the drain. Release 1.5's design still misses by 4, with every idle slot a ``two_ends`` slot.
+
+Under the new rule the seven fixed chunk lengths give the figures below (``make idle-counts``). At 176, 208 and 240
+parents the lane that finishes first ends with a beat of 3 children, whose 5 empty slots are now left out; at the other
+lengths the drain's beat is full.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Earlier span
+     - Without the drain
+     - Span cycles
+     - Idle slots in the span
+     - ``two_ends`` slots
+   * - ``fixed160``
+     - 31,905
+     - 31,905
+     - 1,874
+     - 178
+     - 0
+   * - ``fixed176``
+     - 29,446
+     - 29,447
+     - 2,030
+     - 5,181
+     - 0
+   * - ``fixed192``
+     - 31,902
+     - 31,902
+     - 1,892
+     - 184
+     - 0
+   * - ``fixed200``
+     - 31,991
+     - 31,991
+     - 1,871
+     - 16
+     - 0
+   * - ``fixed208``
+     - 30,100
+     - 30,102
+     - 1,998
+     - 3,792
+     - 0
+   * - ``fixed240``
+     - 30,115
+     - 30,117
+     - 1,993
+     - 3,752
+     - 0
+   * - ``fixed256``
+     - 31,978
+     - 31,978
+     - 1,893
+     - 40
+     - 0
+
+What a third window a beat could recover
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The monitor lists each beat of the span that left ``two_ends`` slots. On the workload with release 1.5's design files
+(edges as the bench counts them; windows in children, with the slots of the first window in that beat):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lane
+     - Made at edge
+     - Taken at edge
+     - Windows in the beat
+     - Idle slots
+     - Next window
+     - Next record at the expansion's input
+   * - 0
+     - 622
+     - 625
+     - 60 (4 slots) and 1
+     - 3
+     - 46
+     - ready
+   * - 0
+     - 755
+     - 758
+     - 57 (1 slot) and 4
+     - 3
+     - 82
+     - ready
+   * - 0
+     - 1,911
+     - 1,914
+     - 60 (1 slot) and 6
+     - 1
+     - 73
+     - ready
+   * - 0
+     - 2,881
+     - 2,884
+     - 48 (1 slot) and 2
+     - 5
+     - 55
+     - ready
+   * - 2
+     - 511
+     - 514
+     - 57 (1 slot) and 5
+     - 2
+     - 53
+     - ready
+
+Totals: 5 beats and 14 slots. In every one of them the next window's record was held at the expansion's input
+(``win_valid``, less a record already copied) in the cycle the beat was made, and the next window holds more children
+than the beat had slots left. A third window a beat would therefore have filled all 14 slots in this run, and no beat
+needs a fourth. Filling them would give 119,424 children in 3,732 cycles, exactly 32,000, but that is an estimate from
+the counts: each beat filled moves the beats after it, and the change was not built.
+
+Release 1.0's RTL has 4 such beats with 10 slots (lane 0 at edges 627, 761 and 2,889, lane 3 at 3,588), all with the
+next record ready and a next window of 45 to 82 children, so a third window would fill all 10 there too.
+
+None of the seven fixed-length runs has a ``two_ends`` slot, so a third window recovers nothing there. ``fixed160``
+and ``fixed192`` do count ``two_ends_reload`` slots (40 and 8): the expansion is empty in the cycle after a beat that
+closed two windows in all eight slots while the next record waited, which the reload copy was to remove. Their cause
+was not looked into; it is listed as a finding, and the losses at these lengths are mostly the dealing's (above).
+
+With this bench the sign-off's bench, placement and goals checks were rerun at both levels and recorded, and its
+function checks rerun (Release runs, Release 1.5 with the bench of commit ceec27a). ``signoff/pending`` carries the
+new figures.
 
 Not checked
 -----------
