@@ -62,6 +62,9 @@ endef
 
 .PHONY: sim sim-verilator sim-verilator-build sim-lint
 
+# the folder of the run logs that 'sim' writes under a SIM_BUILD folder, for targets outside tools/
+sim_logs = $(1)/poppy
+
 # poppy compiles and runs in one step
 $(SIM_BUILD)/poppy/files.f: $(SIM_RTL) $(SIM_BENCH) $(wildcard design.json)
 	@mkdir -p $(dir $@)
