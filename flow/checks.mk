@@ -121,7 +121,7 @@ throughput-fixed-bad:
 	@grep '^FAIL' $(CHECKS_DIR)/throughput_fixed_bad.log
 	@echo "the throughput check fails on a run log without its figure, as it must"
 
-# Idle slots by cause (Testbench, Idle slots): the throughput runs repeated under the idle monitor, which
+# Idle slots by cause (Testbench, Idle slots): the throughput runs repeated under the idle monitor in the simulator, which
 # stops a run whose slots, children or two-end beats do not add up. The figures are measurements; the
 # bench and throughput-fixed judge them. The summary gives each run's figure, the span's idle slots, the
 # two-end beats and the drain that the span leaves out.
@@ -131,12 +131,12 @@ idle_summary = grep -h -E '^(FIGURE (long_)?indices_per_kcycle|IDLE total|IDLE t
 .PHONY: idle-counts idle-release10 idle-bad measure-open-case
 idle-counts:
 	@mkdir -p $(CHECKS_DIR)/idle
-	@rm -f $(CHECKS_DIR)/idle/verilator/*.log
-	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) sim-verilator SIM_BUILD=$(CHECKS_DIR)/idle \
+	@rm -f $(call sim_logs,$(CHECKS_DIR)/idle)/*.log
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) sim SIM_BUILD=$(CHECKS_DIR)/idle \
 	  SIM_TOP=nlf_idle_monitor SIM_BENCH='$(idle_bench)' SIM_THREADS=$(CHECK_THREADS) \
 	  SIM_RUNS='$(subst $(space),$(comma),$(addprefix +test=,$(idle_runs)))' > $(CHECKS_DIR)/idle/runs.log 2>&1 \
 	  || { tail -12 $(CHECKS_DIR)/idle/runs.log; echo "FAIL idle monitor runs"; exit 1; }
-	@for run in $(idle_runs); do echo "$$run:"; $(idle_summary) $(CHECKS_DIR)/idle/verilator/test=$$run.log | sed 's/^/  /'; done
+	@for run in $(idle_runs); do echo "$$run:"; $(idle_summary) $(call sim_logs,$(CHECKS_DIR)/idle)/test=$$run.log | sed 's/^/  /'; done
 
 # Release 1.0's RTL, taken from its commit, under this commit's bench, cases and monitor
 RELEASE10 = e49b9ae
@@ -146,12 +146,12 @@ idle-release10:
 	@git archive $(RELEASE10) rtl tb/models | tar -x -C $(release10_dir)/src
 	@files="$$(git show $(RELEASE10):design.json | python3 -c 'import json, sys; print(" ".join(json.load(sys.stdin)["files"]))') \
 	  $$(cd $(release10_dir)/src && ls tb/models/*.v rtl/models/*.v)"; \
-	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) sim-verilator SIM_BUILD=$(release10_dir) \
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) sim SIM_BUILD=$(release10_dir) \
 	  SIM_TOP=nlf_idle_monitor SIM_RTL="$$(for file in $$files; do printf '%s ' $(release10_dir)/src/$$file; done)" \
 	  SIM_BENCH='tb/nlf_idle_release10.sv $(idle_bench)' SIM_THREADS=$(CHECK_THREADS) SIM_RUNS='+test=workload' \
 	  > $(release10_dir)/runs.log 2>&1 || { tail -12 $(release10_dir)/runs.log; echo "FAIL idle monitor run"; exit 1; }
 	@echo "workload on release 1.0's RTL ($(RELEASE10)):"
-	@grep -h -E '^(measurement|FIGURE indices_per_kcycle|IDLE)' $(release10_dir)/verilator/test=workload.log | sed 's/^/  /'
+	@grep -h -E '^(measurement|FIGURE indices_per_kcycle|IDLE)' $(call sim_logs,$(release10_dir))/test=workload.log | sed 's/^/  /'
 
 # Bad inputs: the monitor must stop a run whose beat information skips a register or whose span loses a
 # cycle, and the bench must fail a measurement that ends while every lane is busy
@@ -160,11 +160,11 @@ define idle_bad_run
 @rm -rf $(idle_bad_dir)/$(1) && mkdir -p $(idle_bad_dir)/$(1)/tb
 @cp $(idle_bench) $(idle_bad_dir)/$(1)/tb/
 @patch -s -d $(idle_bad_dir)/$(1) -p1 < tests/cases/idle/$(1).patch
-@if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) sim-verilator SIM_BUILD=$(idle_bad_dir)/$(1) \
+@if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) sim SIM_BUILD=$(idle_bad_dir)/$(1) \
   SIM_TOP=nlf_idle_monitor SIM_BENCH='$(addprefix $(idle_bad_dir)/$(1)/,$(idle_bench))' SIM_THREADS=$(CHECK_THREADS) \
   SIM_RUNS='+test=workload' > $(idle_bad_dir)/$(1)/runs.log 2>&1; then \
   echo "the idle monitor passed the bad input tests/cases/idle/$(1).patch"; exit 1; fi
-@grep -q 'BENCH FAIL workload: idle monitor: $(2)' $(idle_bad_dir)/$(1)/verilator/test=workload.log \
+@grep -q 'BENCH FAIL workload: idle monitor: $(2)' $(call sim_logs,$(idle_bad_dir)/$(1))/test=workload.log \
   || { tail -5 $(idle_bad_dir)/$(1)/runs.log; echo "tests/cases/idle/$(1).patch failed for another reason"; exit 1; }
 @echo "the idle monitor stops the run on tests/cases/idle/$(1).patch, as it must"
 endef
@@ -172,12 +172,12 @@ idle-bad:
 	$(call idle_bad_run,info_skips_compare,lanes [01]*: a taken beat.s window ends disagree)
 	$(call idle_bad_run,span_short,[0-9]* children counted against the figure)
 	@mkdir -p $(idle_bad_dir)
-	@if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) sim-verilator SIM_BUILD=$(CHECKS_DIR)/idle \
+	@if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) sim SIM_BUILD=$(CHECKS_DIR)/idle \
 	  SIM_TOP=nlf_idle_monitor SIM_BENCH='$(idle_bench)' SIM_THREADS=$(CHECK_THREADS) SIM_RUNS='+test=checks/measure_open' \
 	  > $(idle_bad_dir)/measure_open.log 2>&1; then \
 	  echo "the bench passed tests/cases/checks/measure_open.txt"; exit 1; fi
 	@grep -q 'BENCH FAIL checks/measure_open: the measurement ends before any lane has finished its windows' \
-	  $(CHECKS_DIR)/idle/verilator/test=checks_measure_open.log \
+	  $(call sim_logs,$(CHECKS_DIR)/idle)/test=checks_measure_open.log \
 	  || { tail -5 $(idle_bad_dir)/measure_open.log; echo "tests/cases/checks/measure_open.txt failed for another reason"; exit 1; }
 	@echo "the bench fails a measurement that ends while the lanes are busy (tests/cases/checks/measure_open.txt), as it must"
 

@@ -332,9 +332,11 @@ fails that section through its reload cycle alone.
 The drain in the span
 ---------------------
 
-Runs in this section are Verilator 5.046 runs with all outputs ready: the bench and monitor of commit e811300 on
-release 1.5's design files (the earlier span), and those of commit ceec27a, which leaves out the drain, on release 1.5's
-design files (``make idle-counts``) and on release 1.0's RTL of commit e49b9ae (``make idle-release10``).
+Runs in this section have all outputs ready. The runs of the earlier span are Verilator 5.046 runs of the bench and
+monitor of commit e811300 on release 1.5's design files. The runs without the drain use the bench and monitor of
+commit ceec27a on release 1.5's design files (``make idle-counts``) and on release 1.0's RTL of commit e49b9ae (``make
+idle-release10``). Both targets run in the simulator (``tools/README.rst``), and Verilator 5.046 printed the same
+figure, ``IDLE`` and drain lines for every one of these runs.
 
 Figures of the earlier span
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
