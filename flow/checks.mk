@@ -121,10 +121,11 @@ throughput-fixed-bad:
 	@grep '^FAIL' $(CHECKS_DIR)/throughput_fixed_bad.log
 	@echo "the throughput check fails on a run log without its figure, as it must"
 
-# Idle slots by cause (Testbench, Idle slots): the throughput runs repeated under the idle monitor in the simulator, which
+# Idle slots by cause (Testbench, Idle slots): the throughput runs repeated in the simulator under the idle monitor, which
 # stops a run whose slots, children or two-end beats do not add up. The figures are measurements; the
 # bench and throughput-fixed judge them. The summary gives each run's figure, the span's idle slots, the
-# two-end beats and the drain that the span leaves out.
+# two-end beats and the drain that the span leaves out. The runs of design.json follow, for the monitor's
+# own checks under held outputs, resets and empty windows.
 idle_runs = workload long $(fixed_runs)
 idle_bench = tb/nlf_tb.sv tb/nlf_idle_monitor.sv
 idle_summary = grep -h -E '^(FIGURE (long_)?indices_per_kcycle|IDLE total|IDLE two_ends total|IDLE drain total)'
@@ -137,6 +138,10 @@ idle-counts:
 	  SIM_RUNS='$(subst $(space),$(comma),$(addprefix +test=,$(idle_runs)))' > $(CHECKS_DIR)/idle/runs.log 2>&1 \
 	  || { tail -12 $(CHECKS_DIR)/idle/runs.log; echo "FAIL idle monitor runs"; exit 1; }
 	@for run in $(idle_runs); do echo "$$run:"; $(idle_summary) $(call sim_logs,$(CHECKS_DIR)/idle)/test=$$run.log | sed 's/^/  /'; done
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) sim SIM_BUILD=$(CHECKS_DIR)/idle_all \
+	  SIM_TOP=nlf_idle_monitor SIM_BENCH='$(idle_bench)' SIM_THREADS=$(CHECK_THREADS) > $(CHECKS_DIR)/idle/all_runs.log 2>&1 \
+	  || { tail -12 $(CHECKS_DIR)/idle/all_runs.log; echo "FAIL idle monitor on the runs of design.json"; exit 1; }
+	@echo "the idle monitor on the runs of design.json: $$(tail -n 1 $(CHECKS_DIR)/idle/all_runs.log | sed 's/^[^:]*: //')"
 
 # Release 1.0's RTL, taken from its commit, under this commit's bench, cases and monitor
 RELEASE10 = e49b9ae
