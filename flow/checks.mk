@@ -129,7 +129,7 @@ throughput-fixed-bad:
 idle_runs = workload long $(fixed_runs)
 idle_bench = tb/nlf_tb.sv tb/nlf_idle_monitor.sv
 idle_summary = grep -h -E '^(FIGURE (long_)?indices_per_kcycle|IDLE total|IDLE two_ends total|IDLE drain total)'
-.PHONY: idle-counts idle-release10 idle-bad measure-open-case
+.PHONY: idle-counts idle-release10 idle-bad measure-cases
 idle-counts:
 	@mkdir -p $(CHECKS_DIR)/idle
 	@rm -f $(call sim_logs,$(CHECKS_DIR)/idle)/*.log
@@ -158,8 +158,9 @@ idle-release10:
 	@echo "workload on release 1.0's RTL ($(RELEASE10)):"
 	@grep -h -E '^(measurement|FIGURE indices_per_kcycle|IDLE)' $(call sim_logs,$(release10_dir))/test=workload.log | sed 's/^/  /'
 
-# Bad inputs: the monitor must stop a run whose beat information skips a register or whose span loses a
-# cycle, and the bench must fail a measurement that ends while every lane is busy
+# Bad inputs: the monitor must stop a run whose beat information skips a register, whose span loses a cycle
+# or whose span ends at the wrong lane, and the bench must fail a measurement that ends while every lane is
+# busy or that holds a core reset
 idle_bad_dir = $(CHECKS_DIR)/idle_bad
 define idle_bad_run
 @rm -rf $(idle_bad_dir)/$(1) && mkdir -p $(idle_bad_dir)/$(1)/tb
@@ -176,6 +177,7 @@ endef
 idle-bad:
 	$(call idle_bad_run,info_skips_compare,lanes [01]*: a taken beat.s window ends disagree)
 	$(call idle_bad_run,span_short,[0-9]* children counted against the figure)
+	$(call idle_bad_run,span_last_lane,the span has [0-9]* cycles. and [0-9]* covered edges come before)
 	@mkdir -p $(idle_bad_dir)
 	@if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) sim SIM_BUILD=$(CHECKS_DIR)/idle \
 	  SIM_TOP=nlf_idle_monitor SIM_BENCH='$(idle_bench)' SIM_THREADS=$(CHECK_THREADS) SIM_RUNS='+test=checks/measure_open' \
@@ -185,10 +187,20 @@ idle-bad:
 	  $(call sim_logs,$(CHECKS_DIR)/idle)/test=checks_measure_open.log \
 	  || { tail -5 $(idle_bad_dir)/measure_open.log; echo "tests/cases/checks/measure_open.txt failed for another reason"; exit 1; }
 	@echo "the bench fails a measurement that ends while the lanes are busy (tests/cases/checks/measure_open.txt), as it must"
+	@if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) sim SIM_BUILD=$(CHECKS_DIR)/idle \
+	  SIM_TOP=nlf_idle_monitor SIM_BENCH='$(idle_bench)' SIM_THREADS=$(CHECK_THREADS) SIM_RUNS='+test=checks/measure_reset' \
+	  > $(idle_bad_dir)/measure_reset.log 2>&1; then \
+	  echo "the bench passed tests/cases/checks/measure_reset.txt"; exit 1; fi
+	@grep -q 'BENCH FAIL checks/measure_reset: core reset during a throughput measurement' \
+	  $(call sim_logs,$(CHECKS_DIR)/idle)/test=checks_measure_reset.log \
+	  || { tail -5 $(idle_bad_dir)/measure_reset.log; echo "tests/cases/checks/measure_reset.txt failed for another reason"; exit 1; }
+	@echo "the bench fails a measurement with a core reset in it (tests/cases/checks/measure_reset.txt), as it must"
 
-# writes tests/cases/checks/measure_open.txt: the workload's first offset beats, then a measurement that
-# ends while the lanes are busy
-measure-open-case:
+# writes tests/cases/checks/measure_open.txt and measure_reset.txt: the workload's first offset beats, then a
+# measurement that ends while the lanes are busy, or one with a core reset in it
+measure-cases:
 	@last=$$(awk 'NR > 3000 && previous ~ /^B/ && $$1 == "E" { print NR - 1; exit } { previous = $$0 }' tests/cases/workload.txt); \
-	{ echo "# lines 2 to $$last of workload.txt (python3 model/gen_cases.py, case workload, seed 1), then a measurement that ends while the lanes are busy: a bad input for the bench's figure (make idle-bad; written by make measure-open-case)"; \
-	  sed -n "2,$${last}p" tests/cases/workload.txt; printf '%s\n' 'D 200' 'M 0' 'W 64' 'Z'; } > tests/cases/checks/measure_open.txt
+	{ echo "# lines 2 to $$last of workload.txt (python3 model/gen_cases.py, case workload, seed 1), then a measurement that ends while the lanes are busy: a bad input for the bench's figure (make idle-bad; written by make measure-cases)"; \
+	  sed -n "2,$${last}p" tests/cases/workload.txt; printf '%s\n' 'D 200' 'M 0' 'W 64' 'Z'; } > tests/cases/checks/measure_open.txt; \
+	{ echo "# lines 2 to $$last of workload.txt (python3 model/gen_cases.py, case workload, seed 1), then a core reset during the measurement: a bad input for the bench's figure (make idle-bad; written by make measure-cases)"; \
+	  sed -n "2,$${last}p" tests/cases/workload.txt; printf '%s\n' 'D 200' 'C 50 6' 'M 0' 'W 64' 'Z'; } > tests/cases/checks/measure_reset.txt

@@ -87,6 +87,7 @@ module nlf_lane_idle
   input  wire        encode_hold,
   input  wire        encode_valid,
   input  wire        win_valid,
+  input  wire        waiting_valid,
   input  wire        record_take,
 
   // intersect, child bits and output
@@ -192,6 +193,7 @@ module nlf_lane_idle
 
   // every taken beat that closes two windows
   two_ends_beat_t two_ends_beats[$];
+  longint         last_end_edge = -1;
   int             open_children = 0;
   bit             next_wanted = 1'b0;
   logic           info_error = 1'b0;
@@ -240,7 +242,8 @@ module nlf_lane_idle
       end
 
       expand_info.two_ends = active_valid && second_closes;
-      expand_info.record_ready = win_valid;
+      // with no window waiting, the record is the beat's own second window
+      expand_info.record_ready = waiting_valid && win_valid;
       expand_info.made = 64'(cycle);
 
       // intersect
@@ -289,6 +292,7 @@ module nlf_lane_idle
             open_children = 0;
           end
         end
+        if (closed != 0) last_end_edge = cycle;
         if ((closed == 2) != out_info.two_ends || closed > 2) info_error <= 1'b1;
         if (closed == 2) begin
           two_ends_beats.push_back('{taken: cycle, made: longint'(out_info.made), record_ready: out_info.record_ready,
@@ -373,6 +377,7 @@ module nlf_idle_monitor
     .encode_hold(u_bench.dut.u_lane``n.u_back.u_expand.encode_hold), \
     .encode_valid(u_bench.dut.u_lane``n.u_back.u_expand.encode_valid), \
     .win_valid(u_bench.dut.u_lane``n.u_back.u_expand.`NLF_IDLE_RECORD_VALID), \
+    .waiting_valid(u_bench.dut.u_lane``n.u_back.u_expand.waiting_valid), \
     .record_take(u_bench.dut.u_lane``n.u_back.u_expand.record_take), \
     .beat_taken(u_bench.dut.u_lane``n.u_back.u_intersect.beat_taken), \
     .skid_full(u_bench.dut.u_lane``n.u_back.u_out_packer.skid_full), \
@@ -558,7 +563,24 @@ module nlf_idle_monitor
              beats, slots, ready_beats, ready_slots, third_slots, fourth_beats, fourth_slots);
   endfunction
 
-  function automatic void report();
+  // the first lane to finish takes its final beat at the first edge after the span
+  function automatic void check_span_end(input longint span, input longint start);
+    longint first_end = -1;
+    longint own_span = 0;
+    longint last_ends[LANES] = '{u_lane0.last_end_edge, u_lane1.last_end_edge, u_lane2.last_end_edge,
+                                 u_lane3.last_end_edge};
+    for (int lane = 0; lane < LANES; lane++)
+      if (last_ends[lane] >= start && u_bench.dealt[lane] == u_bench.ends[lane]
+          && (first_end < 0 || last_ends[lane] < first_end))
+        first_end = last_ends[lane];
+    foreach (covered[index])
+      if (first_end < 0 || covered[index].edge_cycle < first_end) own_span++;
+    if (own_span != span)
+      stop($sformatf("the span has %0d cycles, and %0d covered edges come before edge %0d, at which the first lane to finish took its final beat",
+                     span, own_span, first_end));
+  endfunction
+
+  function automatic void report(input longint start);
     longint children;
     longint drain_children;
     longint span = u_bench.span_cycles;
@@ -566,11 +588,12 @@ module nlf_idle_monitor
     longint validity_rows = 0;
     if (span > covered.size())
       stop($sformatf("the span has %0d cycles, and only %0d were covered", span, covered.size()));
-    if (covered.size() != u_bench.busy_cycles)
-      stop($sformatf("%0d covered edges counted against the testbench's %0d", covered.size(), u_bench.busy_cycles));
+    if (covered.size() != u_bench.ended_busy_cycles)
+      stop($sformatf("%0d covered edges counted against the testbench's %0d", covered.size(), u_bench.ended_busy_cycles));
     count_edges(0, int'(span), "", 1'b1, children);
     if (children != u_bench.span_indices)
       stop($sformatf("%0d children counted against the figure's %0d", children, u_bench.span_indices));
+    check_span_end(span, start);
     foreach (dealer_counts[state]) dealer_counts[state] = 0;
     for (int index = 0; index < span; index++) begin
       dealer_counts[covered[index].dealer]++;
@@ -585,29 +608,43 @@ module nlf_idle_monitor
     list_two_ends(int'(span));
     if (span < covered.size()) $display("IDLE drain from edge %0d", covered[span].edge_cycle);
     count_edges(int'(span), covered.size(), "drain ", 1'b0, drain_children);
-    if (children + drain_children != u_bench.busy_indices)
+    if (children + drain_children != u_bench.ended_busy_indices)
       stop($sformatf("%0d children counted over the span and the drain against the testbench's %0d", children + drain_children,
-                     u_bench.busy_indices));
+                     u_bench.ended_busy_indices));
   endfunction
 
-  // the testbench counts an edge by raising busy_cycles at that edge
+  // The testbench counts an edge by raising busy_cycles at that edge. A measurement may end and the
+  // next start between two falling edges, so an ended one is known by the testbench's count of them.
+  int     reported = 0;
+  longint measure_start = 0;
+
   always @(negedge clk) begin
     longint busy_cycles;
-    busy_cycles = u_bench.busy_cycles;
-    if (u_bench.measuring && !was_measuring) begin
+    bit     ended;
+    ended = u_bench.measurements_ended != reported;
+    if (ended && u_bench.measurements_ended != reported + 1)
+      stop("two measurements ended between falling edges");
+    busy_cycles = ended ? u_bench.ended_busy_cycles : u_bench.busy_cycles;
+    if (was_measuring) begin
+      if (busy_cycles == last_busy_cycles + 1) begin
+        covered_at[taken_edge] = covered.size();
+        covered.push_back('{edge_cycle: taken_edge, codes: taken_codes, dealer: taken_dealer_state,
+                            validity_row: validity_row});
+      end else if (busy_cycles != last_busy_cycles) begin
+        stop($sformatf("busy_cycles moved from %0d to %0d in one edge", last_busy_cycles, busy_cycles));
+      end
+    end
+    if (ended) begin
+      report(measure_start);
+      reported++;
+    end
+    if (u_bench.measuring && (!was_measuring || ended)) begin
       covered.delete();
       covered_at.delete();
-      last_busy_cycles = busy_cycles;
-    end
-    if (busy_cycles == last_busy_cycles + 1) begin
-      covered_at[taken_edge] = covered.size();
-      covered.push_back('{edge_cycle: taken_edge, codes: taken_codes, dealer: taken_dealer_state,
-                          validity_row: validity_row});
-    end else if (busy_cycles != last_busy_cycles && was_measuring) begin
-      stop($sformatf("busy_cycles moved from %0d to %0d in one edge", last_busy_cycles, busy_cycles));
+      busy_cycles = u_bench.busy_cycles;
+      measure_start = cycle;
     end
     last_busy_cycles = busy_cycles;
-    if (!u_bench.measuring && was_measuring) report();
     was_measuring = u_bench.measuring;
   end
 
