@@ -142,6 +142,12 @@ idle-counts:
 	  SIM_TOP=nlf_idle_monitor SIM_BENCH='$(idle_bench)' SIM_THREADS=$(CHECK_THREADS) > $(CHECKS_DIR)/idle/all_runs.log 2>&1 \
 	  || { tail -12 $(CHECKS_DIR)/idle/all_runs.log; echo "FAIL idle monitor on the runs of design.json"; exit 1; }
 	@echo "the idle monitor on the runs of design.json: $$(tail -n 1 $(CHECKS_DIR)/idle/all_runs.log | sed 's/^[^:]*: //')"
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) sim SIM_BUILD=$(CHECKS_DIR)/idle \
+	  SIM_TOP=nlf_idle_monitor SIM_BENCH='$(idle_bench)' SIM_THREADS=$(CHECK_THREADS) SIM_RUNS='+test=checks/measure_twice' \
+	  > $(CHECKS_DIR)/idle/twice.log 2>&1 || { tail -5 $(CHECKS_DIR)/idle/twice.log; echo "FAIL idle monitor on measure_twice"; exit 1; }
+	@test "$$(grep -c '^IDLE total' $(call sim_logs,$(CHECKS_DIR)/idle)/test=checks_measure_twice.log)" = 2 \
+	  || { echo "FAIL the idle monitor did not report both measurements of tests/cases/checks/measure_twice.txt"; exit 1; }
+	@echo "the idle monitor reports both measurements of tests/cases/checks/measure_twice.txt, the second started as the first ended"
 
 # Release 1.0's RTL, taken from its commit, under this commit's bench, cases and monitor
 RELEASE10 = e49b9ae
@@ -196,11 +202,16 @@ idle-bad:
 	  || { tail -5 $(idle_bad_dir)/measure_reset.log; echo "tests/cases/checks/measure_reset.txt failed for another reason"; exit 1; }
 	@echo "the bench fails a measurement with a core reset in it (tests/cases/checks/measure_reset.txt), as it must"
 
-# writes tests/cases/checks/measure_open.txt and measure_reset.txt: the workload's first offset beats, then a
-# measurement that ends while the lanes are busy, or one with a core reset in it
+# writes tests/cases/checks/measure_open.txt, measure_reset.txt and measure_twice.txt: the workload's first
+# offset beats, then a measurement that ends while the lanes are busy, one with a core reset in it, or two
+# measurements that meet in one step
 measure-cases:
 	@last=$$(awk 'NR > 3000 && previous ~ /^B/ && $$1 == "E" { print NR - 1; exit } { previous = $$0 }' tests/cases/workload.txt); \
 	{ echo "# lines 2 to $$last of workload.txt (python3 model/gen_cases.py, case workload, seed 1), then a measurement that ends while the lanes are busy: a bad input for the bench's figure (make idle-bad; written by make measure-cases)"; \
 	  sed -n "2,$${last}p" tests/cases/workload.txt; printf '%s\n' 'D 200' 'M 0' 'W 64' 'Z'; } > tests/cases/checks/measure_open.txt; \
 	{ echo "# lines 2 to $$last of workload.txt (python3 model/gen_cases.py, case workload, seed 1), then a core reset during the measurement: a bad input for the bench's figure (make idle-bad; written by make measure-cases)"; \
-	  sed -n "2,$${last}p" tests/cases/workload.txt; printf '%s\n' 'D 200' 'C 50 6' 'M 0' 'W 64' 'Z'; } > tests/cases/checks/measure_reset.txt
+	  sed -n "2,$${last}p" tests/cases/workload.txt; printf '%s\n' 'D 200' 'C 50 6' 'M 0' 'W 64' 'Z'; } > tests/cases/checks/measure_reset.txt; \
+	end=$$(awk -v start=$$((last + 3000)) 'NR > start && previous ~ /^B/ && $$1 == "E" { print NR - 1; exit } { previous = $$0 }' tests/cases/workload.txt); \
+	{ echo "# lines 2 to $$last of workload.txt (python3 model/gen_cases.py, case workload, seed 1) in one measurement, then lines $$((last + 1)) to $$end in a second that starts in the same step as the first ends: a case for the idle monitor (make idle-counts; written by make measure-cases)"; \
+	  sed -n "2,$${last}p" tests/cases/workload.txt; printf '%s\n' 'W 64' 'M 0' 'M 1'; sed -n "$$((last + 1)),$${end}p" tests/cases/workload.txt; \
+	  printf '%s\n' 'W 64' 'M 0' 'Z'; } > tests/cases/checks/measure_twice.txt
