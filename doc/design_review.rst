@@ -367,7 +367,8 @@ Review of the throughput measurement
 ------------------------------------
 
 A reading of the throughput figure's definition (Testbench, Figures) against the workload's case file, before the plan
-for three windows a beat, found T1; the idle counts of the fixed-length runs under the changed bench found T2.
+for three windows a beat, found T1; the idle counts of the fixed-length runs under the changed bench found T2. A
+reading of the changed bench and idle monitor (commit ceec27a), with probe cases of its own, found T3 to T6.
 
 .. list-table::
    :header-rows: 1
@@ -380,18 +381,46 @@ for three windows a beat, found T1; the idle counts of the fixed-length runs und
      - Covered by
    * - T1
      - The span ended with the cycle in which the first lane to finish took the final beat of its last window. On the
-       workload that lane is lane 3, whose 29,863 children in the span are 8 x 3,733 - 1, so its final beat holds 7 and
-       one slot of the span is idle whatever the RTL does: the figure could not pass 31,999 on a span of 3,733 cycles
-       (checked on the case file and on a run of the earlier bench, runs/throughput.rst).
+       workload that lane is lane 3, whose 29,863 children in the span are 8 x 3,733 - 1, so its final beat holds 7.
+       For any RTL that takes lane 3's first beat whole before the span and ends the span with lane 3, one slot of
+       the span is idle, and the figure could not pass 31,999 on a span of 3,733 cycles (checked on the case file and
+       on a run of the earlier bench, runs/throughput.rst).
      - Serious
      - The span now ends before that cycle, as it starts after the fill, and nothing else in the count changed.
        Release 1.5's design files give 31,996 (14 idle slots, all ``two_ends``), release 1.0's RTL 31,950 (185 idle
        slots), so the rule still fails a design that loses slots.
      - The bench's workload, long and fixed-length runs, and ``make idle-counts`` and ``make idle-release10``
-       (commit ceec27a's bench and monitor); ``make idle-bad``, whose measurement that ends early must fail
+       (commit 30f55ad's bench and monitor); ``make idle-bad``, whose measurement that ends early must fail
    * - T2
      - ``fixed160`` and ``fixed192`` still lose 40 and 8 slots to an empty expansion cycle after a beat that closed
        two windows in all eight slots while the next record waited, which the reload copy was to remove.
      - Minor
      - None in this release; the cause was not looked into. The losses at these lengths are mostly the dealing's.
      - ``make idle-counts`` (``two_ends_reload`` in the span's counts)
+   * - T3
+     - A core reset between ``M 1`` and ``M 0`` clears the bench's window counts, so the windows that it drops count
+       as finished, the rule finds a drain and the bench prints a figure.
+     - Serious
+     - The bench fails a measurement that holds a core reset.
+     - ``tests/cases/checks/measure_reset.txt`` in ``make idle-bad``
+   * - T4
+     - With no window waiting in the expansion, the record at its input is the two-end beat's own second window, and
+       the monitor listed it as the next window's record, ready.
+     - Minor
+     - The next record counts as ready only while a window waits behind the active one. The workload's five beats all
+       had one.
+     - ``make idle-counts`` on the runs of ``design.json``; no bad input of its own
+   * - T5
+     - A measurement that ends in the same step as the next begins is never reported, and the monitor stops the run
+       on the count that the new measurement reset.
+     - Minor
+     - The bench counts the measurements that ended, with each one's totals, and the monitor reports each.
+     - ``tests/cases/checks/measure_twice.txt`` in ``make idle-counts``, on which the monitor of commit ceec27a
+       stops
+   * - T6
+     - Nothing but the bench itself decides where the span ends, so a bench that ends it at the last lane to finish,
+       or after the drain's cycle, gives the earlier figures and passes.
+     - Serious
+     - The monitor finds the first lane's final beat from the lanes' taken beats and stops a run whose span does not
+       end with the covered edge before it.
+     - ``tests/cases/idle/span_last_lane.patch`` in ``make idle-bad``

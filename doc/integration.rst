@@ -837,7 +837,7 @@ them, and the throughput goal open. The items still open are the row of ``signof
      - Figure
    * - Throughput
      - 31,996 indices per 1,000 cycles against 32,000 on the bench workload, which allows no idle slot,
-       measured with the bench of commit ceec27a, which leaves out the pipeline fill and the drain (31,995
+       measured with the bench of commit 30f55ad, which leaves out the pipeline fill and the drain (31,995
        before, with the drain's slot counted). All 14 idle output slots come from the output encoding's two
        window ends a beat. The bench change left the design files, views and layouts of release 1.5 as they
        were.

@@ -212,9 +212,9 @@ Throughput measurement and three windows a beat
 
 The target of 32 indices a cycle is a sustained rate, and the bench measures it over the cycles in which every lane is
 busy, without the pipeline fill before each lane's first slot and without the drain, from the cycle in which the first
-lane to finish takes the final beat of its last window (Testbench, Figures). That beat holds what the case leaves for
-the lane after its whole beats, and no design can fill it. With the drain in the span, the workload's lane 3 ended
-the span with a beat of 7 children, so the figure could not pass 31,999 there.
+lane to finish takes the final beat of its last window (Testbench, Figures). That beat ends the lane's work, so its
+empty slots say nothing of the rate. With the drain in the span, the workload's lane 3 ended the span with a beat of
+7 children, so the figure could not pass 31,999 there.
 
 Measured so, release 1.5's design gives 31,996 on the workload. All 14 idle slots of the span come from beats that
 close two windows (Interface specification, Output streams): five beats in lanes 0 and 2, and in each the next

@@ -37,7 +37,7 @@ Lane run 8 and top routes 16 and 17, with validity rows on demand and the window
 :doc:`top_rows_on_demand`. Functional ECO 1 of release 1.4 on lane run 8, with the top that takes its views,
 is in :doc:`eco_lane`. The equivalence of the mainline's merged lane with that ECO lane is in :doc:`merge_equiv`, and
 lane run 9 and top route 18, release 1.5's layouts with spare cells and decaps, are in :doc:`spares_decaps`. The
-bench of commit ceec27a, whose throughput figure leaves out the drain, and the count of what a third window a beat
+bench of commit 30f55ad, whose throughput figure leaves out the drain, and the count of what a third window a beat
 would recover are in :doc:`throughput` (The drain in the span). A
 route's slack
 is that of its global route on the router's estimates, its overflow counts the gcell edges over the

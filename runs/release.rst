@@ -1,14 +1,15 @@
 Release runs
 ============
 
-Release 1.5 with the bench of commit ceec27a
+Release 1.5 with the bench of commit 30f55ad
 --------------------------------------------
 
-Commit ceec27a changes the bench alone: its throughput figure leaves out the drain as it leaves out the fill (Testbench,
-Figures; ``runs/throughput.rst``, The drain in the span). Release 1.5's design files, views and layouts are unchanged,
-so neither level was laid out again and their whole sign-off was not rerun. In the project's folder, with the build of
-the release run above, these checks were rerun on 2026-12-25 at both levels, with ``-j 4`` and an output folder of
-their own:
+Commits ceec27a and 30f55ad change the bench alone: its throughput figure leaves out the drain as it leaves out the
+fill (Testbench, Figures; ``runs/throughput.rst``, The drain in the span). Release 1.5's design files, views and
+layouts are unchanged, so neither level was laid out again and their whole sign-off was not rerun. In the project's
+folder, with the build of the release run below, these checks were rerun on 2026-12-25 at both levels with the bench
+of commit 30f55ad, with ``-j 4`` and an output folder of their own. The same commands with the bench of ceec27a gave
+the same results and figures.
 
 .. list-table::
    :header-rows: 1
@@ -36,7 +37,7 @@ their own:
    bench_long_indices_per_kcycle=31996 die_area_um2=76812 core_area_um2=13227 cell_area_um2=6261.9
 
 The size, equivalence, layout, deck, timing, power, IR, levels and record checks were not rerun, since nothing that
-they read changed; their results are those of the release run above. ``make throughput-fixed`` with this bench gives
+they read changed; their results are those of the release run below. ``make throughput-fixed`` with this bench gives
 the seven fixed-length figures of ``runs/throughput.rst`` (all under 32,000, open on their pending row).
 
 Release 1.5

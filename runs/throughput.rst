@@ -334,7 +334,7 @@ The drain in the span
 
 Runs in this section have all outputs ready. The runs of the earlier span are Verilator 5.046 runs of the bench and
 monitor of commit e811300 on release 1.5's design files. The runs without the drain use the bench and monitor of
-commit ceec27a on release 1.5's design files (``make idle-counts``) and on release 1.0's RTL of commit e49b9ae (``make
+commit 30f55ad (the span rule of commit ceec27a, with the fixes below) on release 1.5's design files (``make idle-counts``) and on release 1.0's RTL of commit e49b9ae (``make
 idle-release10``). Both targets run in the simulator (``tools/README.rst``), and Verilator 5.046 printed the same
 figure, ``IDLE`` and drain lines for every one of these runs.
 
@@ -357,9 +357,18 @@ The rule
 The span now ends before the cycle in which the first lane to finish takes the final beat of its last window in the
 measurement, as it starts after the fill (Testbench, Figures). Nothing else in the count changed. The bench keeps, for
 each lane, the covered cycles and indices before its latest beat with a window end, and at ``M 0`` takes those of the
-lane that finished first; a measurement that ends before any lane has finished fails the run. The monitor keeps every
-covered edge, counts the span's edges as the figure does and the rest apart as the drain, and still accounts for every
-slot of both (Testbench, Idle slots).
+lane that finished first. A measurement that ends before any lane has finished, or that holds a core reset, fails the
+run. The monitor keeps every covered edge, counts the span's edges as the figure does and the rest apart as the drain,
+still accounts for every slot of both, and finds the span's end on its own from the lanes' taken beats (Testbench,
+Idle slots).
+
+A reading of the first form of the change (commit ceec27a), with probe cases, found four faults, fixed in commit
+30f55ad (Design review, T3 to T6). A core reset inside a measurement made the bench count the reset's lost windows as
+finished and print a figure. The monitor took a record at the expansion's input as the next window even when no window
+waited, where that record is the beat's own second window (six such two-end beats in the runs of ``design.json``, none
+on the workload). It missed a measurement that ended in the same step as the next began, and nothing but the bench
+itself checked where the span ends, so a bench that kept the drain would have passed. The figures and counts of this
+section are the same with both commits.
 
 .. list-table::
    :header-rows: 1
@@ -502,8 +511,9 @@ The monitor lists each beat of the span that left ``two_ends`` slots. On the wor
      - 53
      - ready
 
-Totals: 5 beats and 14 slots. In every one of them the next window's record was held at the expansion's input
-(``win_valid``, less a record already copied) in the cycle the beat was made, and the next window holds more children
+Totals: 5 beats and 14 slots. In every one of them a window waited behind the active one and the next window's record
+was at the expansion's input (``win_valid``, less a record already copied) in the cycle the beat was made, and the next
+window holds more children
 than the beat had slots left. A third window a beat would therefore have filled all 14 slots in this run, and no beat
 needs a fourth. Filling them would give 119,424 children in 3,732 cycles, exactly 32,000, but that is an estimate from
 the counts: each beat filled moves the beats after it, and the change was not built.
@@ -517,7 +527,7 @@ closed two windows in all eight slots while the next record waited, which the re
 was not looked into; it is listed as a finding, and the losses at these lengths are mostly the dealing's (above).
 
 With this bench the sign-off's bench, placement and goals checks were rerun at both levels and recorded, and its
-function checks rerun (Release runs, Release 1.5 with the bench of commit ceec27a). ``signoff/pending`` carries the
+function checks rerun (Release runs, Release 1.5 with the bench of commit 30f55ad). ``signoff/pending`` carries the
 new figures.
 
 Not checked
