@@ -255,7 +255,7 @@ index 0, and the index of a slot without a child is 0.
 A valid beat always holds at least one used slot. A beat leaves as soon as the lane has no further slot ready to put
 in it. A partly filled beat is never held back to
 wait for another window, so the tail of a short window never waits behind a long window in another lane. A lane may also
-send a partly filled beat when it moves past two window ends in one beat.
+send a partly filled beat when it moves past three window ends in one beat.
 
 From idle, with every output ready, the first slot of a window is taken at ``outN`` 16 cycles after the edge that
 accepted its offset beat, and never later when the child validity beat that the window needs follows that offset beat

@@ -307,7 +307,7 @@ module nlf_lane (
   );
 
   // expansion, intersect and output
-  wire win_finished;
+  wire [1:0] win_finished;
 
   nlf_lane_back u_back (
     .clk(clk),

@@ -19,7 +19,8 @@ module nlf_lane_back (
   input  wire [3:0]   child_bits_available,
   output wire [3:0]   child_bits_take,
 
-  output wire         win_finished,
+  // windows finished in the cycle, up to three
+  output wire [1:0]   win_finished,
 
   // output stream
   output wire [255:0] out_index,
@@ -37,9 +38,11 @@ module nlf_lane_back (
   wire [7:0]   beat_keep;
   wire [7:0]   beat_window_end;
   wire [7:1]   beat_first;
+  wire [7:2]   beat_third;
   wire [31:0]  beat_first_index;
   wire [31:0]  beat_second_index;
-  wire         beat_skip;
+  wire [31:0]  beat_third_index;
+  wire [15:0]  beat_empties;
   wire [3:0]   beat_children;
   wire [1:0]   beat_ends;
 
@@ -66,9 +69,11 @@ module nlf_lane_back (
     .beat_keep(beat_keep),
     .beat_window_end(beat_window_end),
     .beat_first(beat_first),
+    .beat_third(beat_third),
     .beat_first_index(beat_first_index),
     .beat_second_index(beat_second_index),
-    .beat_skip(beat_skip),
+    .beat_third_index(beat_third_index),
+    .beat_empties(beat_empties),
     .beat_children(beat_children),
     .beat_ends(beat_ends)
   );
@@ -83,9 +88,11 @@ module nlf_lane_back (
     .beat_keep(beat_keep),
     .beat_window_end(beat_window_end),
     .beat_first(beat_first),
+    .beat_third(beat_third),
     .beat_first_index(beat_first_index),
     .beat_second_index(beat_second_index),
-    .beat_skip(beat_skip),
+    .beat_third_index(beat_third_index),
+    .beat_empties(beat_empties),
     .beat_children(beat_children),
     .beat_ends(beat_ends),
     .child_bits(child_bits),

@@ -15,7 +15,8 @@ module nlf_lane_progress (
   input  wire [5:0] track_child_beat,
   output wire       track_room,
 
-  input  wire       win_finished,
+  // windows finished in the cycle, up to three
+  input  wire [1:0] win_finished,
 
   output reg        prog_hdr_ack,
   output reg        prog_busy,
@@ -50,8 +51,8 @@ module nlf_lane_progress (
   reg  [19:0] track_entry [0:TRACKED-1];
 
   wire [19:0] pushed = {track_tag, track_parent_beat, track_child_beat};
-  wire [3:0]  track_left = track_count - {3'd0, win_finished};
-  wire [19:0] track_head = (track_left == 4'd0) ? pushed : track_entry[track_read + {2'd0, win_finished}];
+  wire [3:0]  track_left = track_count - {2'd0, win_finished};
+  wire [19:0] track_head = (track_left == 4'd0) ? pushed : track_entry[track_read + {1'd0, win_finished}];
   wire        track_any = track_left != 4'd0 || track_push;
 
   assign track_room = track_count != 4'd8;
@@ -65,9 +66,7 @@ module nlf_lane_progress (
       if (track_push) begin
         track_write <= track_write + 3'd1;
       end
-      if (win_finished) begin
-        track_read <= track_read + 3'd1;
-      end
+      track_read <= track_read + {1'd0, win_finished};
       track_count <= track_left + {3'd0, track_push};
     end
   end
@@ -79,7 +78,7 @@ module nlf_lane_progress (
   end
 
   // acknowledged windows not yet finished
-  wire [7:0] older = waiting - {7'd0, win_finished};
+  wire [7:0] older = waiting - {6'd0, win_finished};
   wire [7:0] waiting_next = older + {7'd0, header};
 
   always @(posedge clk) begin

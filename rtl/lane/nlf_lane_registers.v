@@ -15,7 +15,7 @@ module nlf_lane_registers (
   input  wire [1:0]  lane_id,
   input  wire        busy,
   input  wire [7:0]  waiting,
-  input  wire        win_finished,
+  input  wire [1:0]  win_finished,
   input  wire        err_valid,
   input  wire        out_valid,
   input  wire        out_ready,
@@ -59,9 +59,7 @@ module nlf_lane_registers (
       if (children_lo_read) begin
         children_hold <= children[31:16];
       end
-      if (win_finished) begin
-        windows <= windows + 16'd1;
-      end
+      windows <= windows + {14'd0, win_finished};
       if (err_valid && errors != 16'hFFFF) begin
         errors <= errors + 16'd1;
       end

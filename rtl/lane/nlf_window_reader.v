@@ -32,38 +32,65 @@ module nlf_window_reader (
   output wire [15:0]  win_parent_valid
 );
 
-  // rows filled into the record: header, ends 0 to 9, ends 10 to 14 with the parent bits
+  // rows filled into the record: header, ends 0 to 9, ends 10 to 14 with the parent bits. While a
+  // complete record waits to be taken, the next window's header row is taken into a header
+  // register of its own, so that the next record's first row of ends can follow in the cycle the
+  // record is taken.
   reg  [1:0]   filled;
   reg  [31:0]  record_index;
   reg  [11:0]  record_total;
   reg  [119:0] record_low;
   reg  [59:0]  record_high;
   reg  [15:0]  record_parent_valid;
+  reg          header_pending;
+  reg  [31:0]  pending_index;
+  reg  [11:0]  pending_total;
 
   wire taken = win_valid && win_ready;
-  wire header_next = filled == 2'd0 || filled == 2'd3;
+  wire holding = filled == 2'd3;
   wire header_room = range_room && track_room;
-  wire accept = (filled == 2'd1) || (filled == 2'd2) || (filled == 2'd0 && header_room) || (taken && header_room);
+  // a header row goes into the record when it is empty or taken with no header pending, and into
+  // the header register while the record waits
+  wire header_to_record = (filled == 2'd0) || (holding && taken && !header_pending);
+  wire header_to_pending = holding && !taken && !header_pending;
+  wire header_next = header_to_record || header_to_pending;
+  wire low_next = (filled == 2'd1) || (holding && taken && header_pending);
+  wire accept = (header_next && header_room) || low_next || (filled == 2'd2);
 
   assign row_take = row_valid && accept;
-  assign win_valid = filled == 2'd3;
+  assign win_valid = holding;
+
+  wire header_take = row_take && header_next;
+  wire low_take = row_take && low_next;
 
   always @(posedge clk) begin
     if (!rst_n) begin
       filled <= 2'd0;
-    end else if (row_take) begin
-      filled <= header_next ? 2'd1 : filled + 2'd1;
-    end else if (taken) begin
-      filled <= 2'd0;
+      header_pending <= 1'b0;
+    end else begin
+      if (taken) begin
+        filled <= header_pending ? (low_take ? 2'd2 : 2'd1) : (header_take ? 2'd1 : 2'd0);
+      end else if (row_take && !header_to_pending) begin
+        filled <= filled + 2'd1;
+      end
+      header_pending <= (header_pending && !taken) || (header_take && header_to_pending);
     end
   end
 
-  wire header_take = row_take && header_next;
-
   always @(posedge clk) begin
-    if (header_take) begin
+    if (header_take && header_to_record) begin
       record_index <= row_data[31:0];
       record_total <= row_data[72:61];
+    end else if (taken && header_pending) begin
+      record_index <= pending_index;
+      record_total <= pending_total;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (header_take && header_to_pending) begin
+      pending_index <= row_data[31:0];
+      pending_total <= row_data[72:61];
     end
   end
 
@@ -72,7 +99,7 @@ module nlf_window_reader (
 
   nlf_clock_gate u_low_gate (
     .clk(clk),
-    .enable(row_take && filled == 2'd1),
+    .enable(low_take),
     .test_enable(scan_en),
     .gated_clk(low_clk)
   );
