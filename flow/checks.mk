@@ -122,10 +122,10 @@ throughput-fixed-bad:
 	@echo "the throughput check fails on a run log without its figure, as it must"
 
 # Idle slots by cause (Testbench, Idle slots): the throughput runs repeated in the simulator under the idle monitor, which
-# stops a run whose slots, children or two-end beats do not add up. The figures are measurements; the
+# stops a run whose slots, children, window ends or window counts do not add up. The figures are measurements; the
 # bench and throughput-fixed judge them. The summary gives each run's figure, the span's idle slots, the
-# two-end beats and the drain that the span leaves out. The runs of design.json follow, for the monitor's
-# own checks under held outputs, resets and empty windows.
+# beats with two and three window ends and the drain that the span leaves out. The runs of design.json follow,
+# for the monitor's own checks under held outputs, resets and empty windows.
 idle_runs = workload long $(fixed_runs)
 idle_bench = tb/nlf_tb.sv tb/nlf_idle_monitor.sv
 idle_summary = grep -h -E '^(FIGURE (long_)?indices_per_kcycle|IDLE total|IDLE two_ends total|IDLE drain total)'
@@ -165,15 +165,17 @@ idle-release10:
 	@grep -h -E '^(measurement|FIGURE indices_per_kcycle|IDLE)' $(call sim_logs,$(release10_dir))/test=workload.log | sed 's/^/  /'
 
 # Bad inputs: the monitor must stop a run whose beat information skips a register, whose span loses a cycle
-# or whose span ends at the wrong lane, and the bench must fail a measurement that ends while every lane is
-# busy or that holds a core reset
+# or ends at the wrong lane, whose held record's counts are wrong, or whose finish count, waiting count or
+# LANE_WINDOWS misses a window, and the bench must fail a measurement that ends while every lane is busy or
+# that holds a core reset. Each patch applies to a copy of the RTL and the bench.
 idle_bad_dir = $(CHECKS_DIR)/idle_bad
 define idle_bad_run
 @rm -rf $(idle_bad_dir)/$(1) && mkdir -p $(idle_bad_dir)/$(1)/tb
-@cp $(idle_bench) $(idle_bad_dir)/$(1)/tb/
+@cp -r rtl $(idle_bad_dir)/$(1)/ && cp $(idle_bench) $(idle_bad_dir)/$(1)/tb/
 @patch -s -d $(idle_bad_dir)/$(1) -p1 < tests/cases/idle/$(1).patch
 @if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) sim SIM_BUILD=$(idle_bad_dir)/$(1) \
-  SIM_TOP=nlf_idle_monitor SIM_BENCH='$(addprefix $(idle_bad_dir)/$(1)/,$(idle_bench))' SIM_THREADS=$(CHECK_THREADS) \
+  SIM_TOP=nlf_idle_monitor SIM_RTL='$(addprefix $(idle_bad_dir)/$(1)/,$(filter rtl/%,$(SIM_RTL))) $(filter-out rtl/%,$(SIM_RTL))' \
+  SIM_BENCH='$(addprefix $(idle_bad_dir)/$(1)/,$(idle_bench))' SIM_THREADS=$(CHECK_THREADS) \
   SIM_RUNS='+test=workload' > $(idle_bad_dir)/$(1)/runs.log 2>&1; then \
   echo "the idle monitor passed the bad input tests/cases/idle/$(1).patch"; exit 1; fi
 @grep -q 'BENCH FAIL workload: idle monitor: $(2)' $(call sim_logs,$(idle_bad_dir)/$(1))/test=workload.log \
@@ -184,6 +186,10 @@ idle-bad:
 	$(call idle_bad_run,info_skips_compare,lanes [01]*: a taken beat.s window ends disagree)
 	$(call idle_bad_run,span_short,[0-9]* children counted against the figure)
 	$(call idle_bad_run,span_last_lane,the span has [0-9]* cycles. and [0-9]* covered edges come before)
+	$(call idle_bad_run,held_fits_strict,lanes [01]*: the expansion.s counts of the held record disagree)
+	$(call idle_bad_run,finish_one_a_beat,lanes [01]*: the intersect.s finish count disagrees)
+	$(call idle_bad_run,waiting_low_bit,lanes [01]*: the progress tracker.s waiting count did not move)
+	$(call idle_bad_run,windows_low_bit,lanes [01]*: LANE_WINDOWS did not move)
 	@mkdir -p $(idle_bad_dir)
 	@if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) sim SIM_BUILD=$(CHECKS_DIR)/idle \
 	  SIM_TOP=nlf_idle_monitor SIM_BENCH='$(idle_bench)' SIM_THREADS=$(CHECK_THREADS) SIM_RUNS='+test=checks/measure_open' \

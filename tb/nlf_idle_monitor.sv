@@ -5,43 +5,48 @@ package nlf_idle_causes;
   localparam int CHILD = 0;
   localparam int EMPTY_WINDOW = 1;
   localparam int TWO_ENDS = 2;
-  localparam int TWO_ENDS_RELOAD = 3;
-  localparam int LATE_RECORD = 4;
-  localparam int DEAL_INPUT = 5;
-  localparam int DEAL_STREAM = 6;
-  localparam int DEAL_CREDIT_OWN = 7;
-  localparam int DEAL_CREDIT_OTHER = 8;
-  localparam int DEAL_VALIDITY = 9;
-  localparam int DEAL_TAGS = 10;
-  localparam int DEAL_SPLIT = 11;
-  localparam int LINK_CREDIT = 12;
-  localparam int PARENT_BITS = 13;
-  localparam int READER_ROOM = 14;
-  localparam int FRONT_END = 15;
-  localparam int CHILD_BEAT = 16;
-  localparam int CHILD_STREAM = 17;
-  localparam int OUTPUT_HELD = 18;
-  localparam int REMAINDER = 19;
-  localparam int CAUSES = 20;
+  localparam int THREE_ENDS = 3;
+  localparam int TWO_ENDS_RELOAD = 4;
+  localparam int LATE_RECORD = 5;
+  localparam int DEAL_INPUT = 6;
+  localparam int DEAL_STREAM = 7;
+  localparam int DEAL_CREDIT_OWN = 8;
+  localparam int DEAL_CREDIT_OTHER = 9;
+  localparam int DEAL_VALIDITY = 10;
+  localparam int DEAL_TAGS = 11;
+  localparam int DEAL_SPLIT = 12;
+  localparam int LINK_CREDIT = 13;
+  localparam int PARENT_BITS = 14;
+  localparam int READER_ROOM = 15;
+  localparam int FRONT_END = 16;
+  localparam int CHILD_BEAT = 17;
+  localparam int CHILD_STREAM = 18;
+  localparam int OUTPUT_HELD = 19;
+  localparam int REMAINDER = 20;
+  localparam int CAUSES = 21;
 
-  // a taken beat that closes two windows: the edges at which the expansion made it and the output
-  // took it, whether the next record was held at the expansion's input then, the children of its two
-  // windows (with the slots of the first in the beat) and of the next window (-1 for none)
+  // a taken beat that closes two or three windows: the edges at which the expansion made it and the
+  // output took it, whether a window waited and the next record was held at the expansion's input
+  // then, the children of its windows (with the slots of the first in the beat, -1 for no third) and
+  // of the next window (-1 for none)
   typedef struct {
     longint taken;
     longint made;
+    int     ends;
     bit     record_ready;
     int     first_children;
     int     first_slots;
     int     second_children;
+    int     third_children;
     int     next_children;
-  } two_ends_beat_t;
+  } ends_beat_t;
 
   function automatic string cause_name(input int cause);
     case (cause)
       CHILD: return "child";
       EMPTY_WINDOW: return "empty_window";
       TWO_ENDS: return "two_ends";
+      THREE_ENDS: return "three_ends";
       TWO_ENDS_RELOAD: return "two_ends_reload";
       LATE_RECORD: return "late_record";
       DEAL_INPUT: return "deal_input";
@@ -81,17 +86,27 @@ module nlf_lane_idle
   input  wire        step,
   input  wire        active_closes,
   input  wire        second_closes,
+  input  wire        third_closes,
   input  wire [7:0]  used_mask,
   input  wire [7:0]  keep,
   input  wire        compare_hold,
   input  wire        encode_hold,
   input  wire        encode_valid,
-  input  wire        win_valid,
+  input  wire        record_valid,
   input  wire        waiting_valid,
   input  wire        record_take,
 
+  // held record and what remains of it after each room, from room 7 down to room 1
+  input  wire        counts_checked,
+  input  wire        win_valid,
+  input  wire [11:0] win_total,
+  input  wire [83:0] held_rest,
+  input  wire [7:1]  held_fits,
+
   // intersect, child bits and output
   input  wire        beat_taken,
+  input  wire [7:0]  beat_window_end,
+  input  wire [1:0]  win_finished,
   input  wire        skid_full,
   input  wire        child_request,
   input  wire        child_grant,
@@ -101,9 +116,14 @@ module nlf_lane_idle
   input  wire [7:0]  out_keep,
   input  wire [7:0]  out_window_end,
 
+  // finished windows in the progress tracker and LANE_WINDOWS
+  input  wire        header,
+  input  wire [7:0]  waiting,
+  input  wire [15:0] windows,
+
   // front end
   input  wire        reader_row_valid,
-  input  wire [1:0]  reader_filled,
+  input  wire        reader_header_next,
   input  wire        reader_header_room,
   input  wire        checker_clamp_valid,
   input  wire [2:0]  checker_clamp_row,
@@ -127,7 +147,11 @@ module nlf_lane_idle
   input  longint     cycle,
   output logic [39:0] edge_codes,
   output logic        edge_error,
-  output logic        ends_error
+  output logic        ends_error,
+  output logic        held_error,
+  output logic        finish_error,
+  output logic        waiting_error,
+  output logic        windows_error
 );
 
   typedef logic [39:0] codes_t;
@@ -163,8 +187,7 @@ module nlf_lane_idle
   function automatic int next_window_cause();
     if (dealt_cycle.size() == 0 || cycle - dealt_cycle[0] <= longint'(FRONT_LATENCY))
       return dealer_history[cycle % (FRONT_LATENCY + 1)];
-    if (reader_row_valid && (reader_filled == 2'd0 || reader_filled == 2'd3) && !reader_header_room)
-      return READER_ROOM;
+    if (reader_row_valid && reader_header_next && !reader_header_room) return READER_ROOM;
     if (checker_clamp_valid && checker_clamp_row == 3'd4 && !checker_fetch_ready) return PARENT_BITS;
     if (serializer_rows_left != 3'd0 && serializer_credits == 3'd0) return LINK_CREDIT;
     return FRONT_END;
@@ -178,10 +201,10 @@ module nlf_lane_idle
   logic   two_ends_before;
   logic   record_error = 1'b0;
 
-  // for each beat, whether the expansion closed two windows in it, whether the next record was held
-  // at the expansion's input in that cycle, and the cycle, through the same registers as the codes
+  // for each beat, the windows that the expansion closed in it, whether the next record was held at
+  // the expansion's input in that cycle, and the cycle, through the same registers as the codes
   typedef struct packed {
-    logic        two_ends;
+    logic [1:0]  ends;
     logic        record_ready;
     logic [63:0] made;
   } info_t;
@@ -191,8 +214,8 @@ module nlf_lane_idle
   info_t skid_info;
   info_t out_info;
 
-  // every taken beat that closes two windows
-  two_ends_beat_t two_ends_beats[$];
+  // every taken beat that closes two or three windows
+  ends_beat_t     ends_beats[$];
   longint         last_end_edge = -1;
   int             open_children = 0;
   bit             next_wanted = 1'b0;
@@ -206,7 +229,7 @@ module nlf_lane_idle
     info_t  expand_info;
     info_t  slot_info;
     int     closed;
-    int     sizes[2];
+    int     sizes[3];
     int     first_slots;
 
     if (!rst_n) begin
@@ -231,19 +254,20 @@ module nlf_lane_idle
       if (active_valid) begin
         for (int slot = 0; slot < 8; slot++) begin
           if (used_mask[slot]) expand_codes[5*slot +: 5] = keep[slot] ? 5'(CHILD) : 5'(EMPTY_WINDOW);
+          else if (third_closes) expand_codes[5*slot +: 5] = 5'(THREE_ENDS);
           else if (second_closes) expand_codes[5*slot +: 5] = 5'(TWO_ENDS);
-          else if (win_valid) expand_codes[5*slot +: 5] = 5'(LATE_RECORD);
+          else if (record_valid) expand_codes[5*slot +: 5] = 5'(LATE_RECORD);
           else expand_codes[5*slot +: 5] = 5'(starved);
         end
-      end else if (two_ends_before && win_valid) begin
+      end else if (two_ends_before && record_valid) begin
         expand_codes = all_slots(TWO_ENDS_RELOAD);
       end else begin
         expand_codes = all_slots(starved);
       end
 
-      expand_info.two_ends = active_valid && second_closes;
+      expand_info.ends = active_valid ? {1'b0, active_closes} + {1'b0, second_closes} + {1'b0, third_closes} : 2'd0;
       // with no window waiting, the record is the beat's own second window
-      expand_info.record_ready = waiting_valid && win_valid;
+      expand_info.record_ready = waiting_valid && record_valid;
       expand_info.made = 64'(cycle);
 
       // intersect
@@ -275,7 +299,7 @@ module nlf_lane_idle
       end
 
       // windows closed by the taken beat: the first closure fills in the next window of the last
-      // two-end beat, and a beat that closes two must be one that the expansion made so
+      // beat with two or three ends, and the count must be the one that the expansion made
       if (out_valid && out_ready) begin
         closed = 0;
         first_slots = 0;
@@ -283,9 +307,9 @@ module nlf_lane_idle
           if (out_keep[slot]) open_children++;
           if (closed == 0 && (out_keep[slot] || out_window_end[slot])) first_slots++;
           if (out_window_end[slot]) begin
-            if (closed < 2) sizes[closed] = open_children;
+            if (closed < 3) sizes[closed] = open_children;
             if (closed == 0 && next_wanted) begin
-              two_ends_beats[two_ends_beats.size() - 1].next_children = open_children;
+              ends_beats[ends_beats.size() - 1].next_children = open_children;
               next_wanted = 1'b0;
             end
             closed++;
@@ -293,11 +317,12 @@ module nlf_lane_idle
           end
         end
         if (closed != 0) last_end_edge = cycle;
-        if ((closed == 2) != out_info.two_ends || closed > 2) info_error <= 1'b1;
-        if (closed == 2) begin
-          two_ends_beats.push_back('{taken: cycle, made: longint'(out_info.made), record_ready: out_info.record_ready,
-                                     first_children: sizes[0], first_slots: first_slots,
-                                     second_children: sizes[1], next_children: -1});
+        if (closed > 3 || closed != int'(out_info.ends)) info_error <= 1'b1;
+        if (closed == 2 || closed == 3) begin
+          ends_beats.push_back('{taken: cycle, made: longint'(out_info.made), ends: closed,
+                                 record_ready: out_info.record_ready, first_children: sizes[0],
+                                 first_slots: first_slots, second_children: sizes[1],
+                                 third_children: closed == 3 ? sizes[2] : -1, next_children: -1});
           next_wanted = 1'b1;
         end
       end
@@ -312,10 +337,60 @@ module nlf_lane_idle
     end
   end
 
+  // The held record's counts must match its total whenever it is complete, and one edge after each
+  // beat that the intersect takes the finish count must equal the window ends of that beat. The
+  // progress tracker's waiting count and LANE_WINDOWS are checked to move by the same count.
+  int          finish_due;
+  logic [7:0]  waiting_due;
+  logic [15:0] windows_due;
+  logic        counts_known;
+  logic        held_wrong = 1'b0;
+  logic        finish_wrong = 1'b0;
+  logic        waiting_wrong = 1'b0;
+  logic        windows_wrong = 1'b0;
+
+  always @(posedge clk) begin
+    int slots;
+    int taken_ends;
+
+    if (!rst_n) begin
+      finish_due <= 0;
+      counts_known <= 1'b0;
+      held_wrong <= 1'b0;
+      finish_wrong <= 1'b0;
+      waiting_wrong <= 1'b0;
+      windows_wrong <= 1'b0;
+    end else if (counts_checked) begin
+      slots = win_total == 12'd0 ? 1 : int'(win_total);
+      if (win_valid)
+        for (int room = 1; room < 8; room++)
+          if (held_rest[12*(room-1) +: 12] !== 12'(slots - room) || held_fits[room] !== (slots <= room))
+            held_wrong <= 1'b1;
+
+      if (counts_known) begin
+        if (finish_due > 3 || win_finished !== 2'(finish_due)) finish_wrong <= 1'b1;
+        if (waiting !== waiting_due) waiting_wrong <= 1'b1;
+        if (windows !== windows_due) windows_wrong <= 1'b1;
+      end
+
+      taken_ends = 0;
+      if (beat_taken)
+        for (int slot = 0; slot < 8; slot++) taken_ends += int'(beat_window_end[slot]);
+      waiting_due <= waiting - 8'(finish_due) + {7'd0, header};
+      windows_due <= windows + 16'(finish_due);
+      finish_due <= taken_ends;
+      counts_known <= 1'b1;
+    end
+  end
+
   // codes of the slots that leave at this edge, checked against the beat itself
   always_comb begin
     edge_error = record_error;
     ends_error = info_error & rst_n;
+    held_error = held_wrong & rst_n;
+    finish_error = finish_wrong & rst_n;
+    waiting_error = waiting_wrong & rst_n;
+    windows_error = windows_wrong & rst_n;
     if (!out_valid) begin
       edge_codes = out_codes;
       for (int slot = 0; slot < 8; slot++)
@@ -341,6 +416,25 @@ endmodule
 `define NLF_IDLE_RECORD_VALID record_valid
 `endif
 
+// the third window, the held record's counts and the finish count, which release 1.0's RTL lacks
+`ifndef NLF_IDLE_THIRD_WINDOW
+`define NLF_IDLE_THIRD_WINDOW(n) \
+    .third_closes(u_bench.dut.u_lane``n.u_back.u_expand.third_closes), \
+    .counts_checked(1'b1), \
+    .held_rest({{u_bench.dut.u_lane``n.u_back.u_expand.held_borrow[7] ? u_bench.dut.u_lane``n.u_back.u_expand.held_eighths_less : u_bench.dut.u_lane``n.u_back.u_expand.held_eighths, u_bench.dut.u_lane``n.u_back.u_expand.held_low[7]}, \
+                {u_bench.dut.u_lane``n.u_back.u_expand.held_borrow[6] ? u_bench.dut.u_lane``n.u_back.u_expand.held_eighths_less : u_bench.dut.u_lane``n.u_back.u_expand.held_eighths, u_bench.dut.u_lane``n.u_back.u_expand.held_low[6]}, \
+                {u_bench.dut.u_lane``n.u_back.u_expand.held_borrow[5] ? u_bench.dut.u_lane``n.u_back.u_expand.held_eighths_less : u_bench.dut.u_lane``n.u_back.u_expand.held_eighths, u_bench.dut.u_lane``n.u_back.u_expand.held_low[5]}, \
+                {u_bench.dut.u_lane``n.u_back.u_expand.held_borrow[4] ? u_bench.dut.u_lane``n.u_back.u_expand.held_eighths_less : u_bench.dut.u_lane``n.u_back.u_expand.held_eighths, u_bench.dut.u_lane``n.u_back.u_expand.held_low[4]}, \
+                {u_bench.dut.u_lane``n.u_back.u_expand.held_borrow[3] ? u_bench.dut.u_lane``n.u_back.u_expand.held_eighths_less : u_bench.dut.u_lane``n.u_back.u_expand.held_eighths, u_bench.dut.u_lane``n.u_back.u_expand.held_low[3]}, \
+                {u_bench.dut.u_lane``n.u_back.u_expand.held_borrow[2] ? u_bench.dut.u_lane``n.u_back.u_expand.held_eighths_less : u_bench.dut.u_lane``n.u_back.u_expand.held_eighths, u_bench.dut.u_lane``n.u_back.u_expand.held_low[2]}, \
+                {u_bench.dut.u_lane``n.u_back.u_expand.held_borrow[1] ? u_bench.dut.u_lane``n.u_back.u_expand.held_eighths_less : u_bench.dut.u_lane``n.u_back.u_expand.held_eighths, u_bench.dut.u_lane``n.u_back.u_expand.held_low[1]}}), \
+    .held_fits(u_bench.dut.u_lane``n.u_back.u_expand.held_fits), \
+    .win_finished(u_bench.dut.u_lane``n.u_back.u_intersect.win_finished), \
+    .header(u_bench.dut.u_lane``n.u_progress.header), \
+    .waiting(u_bench.dut.u_lane``n.u_progress.waiting), \
+    .windows(u_bench.dut.u_lane``n.u_registers.windows),
+`endif
+
 // Runs the testbench and counts every lane's idle output slots by cause, over exactly the edges
 // that the testbench counts in its throughput figure.
 module nlf_idle_monitor
@@ -362,6 +456,10 @@ module nlf_idle_monitor
   wire [3:0][39:0] edge_codes;
   wire [3:0]       edge_error;
   wire [3:0]       ends_error;
+  wire [3:0]       held_error;
+  wire [3:0]       finish_error;
+  wire [3:0]       waiting_error;
+  wire [3:0]       windows_error;
 
 `define NLF_LANE_IDLE(n) \
   nlf_lane_idle #(.LANE(n)) u_lane``n ( \
@@ -376,10 +474,14 @@ module nlf_idle_monitor
     .compare_hold(u_bench.dut.u_lane``n.u_back.u_expand.compare_hold), \
     .encode_hold(u_bench.dut.u_lane``n.u_back.u_expand.encode_hold), \
     .encode_valid(u_bench.dut.u_lane``n.u_back.u_expand.encode_valid), \
-    .win_valid(u_bench.dut.u_lane``n.u_back.u_expand.`NLF_IDLE_RECORD_VALID), \
+    .record_valid(u_bench.dut.u_lane``n.u_back.u_expand.`NLF_IDLE_RECORD_VALID), \
     .waiting_valid(u_bench.dut.u_lane``n.u_back.u_expand.waiting_valid), \
     .record_take(u_bench.dut.u_lane``n.u_back.u_expand.record_take), \
+    `NLF_IDLE_THIRD_WINDOW(n) \
+    .win_valid(u_bench.dut.u_lane``n.u_back.u_expand.win_valid), \
+    .win_total(u_bench.dut.u_lane``n.u_back.u_expand.win_total), \
     .beat_taken(u_bench.dut.u_lane``n.u_back.u_intersect.beat_taken), \
+    .beat_window_end(u_bench.dut.u_lane``n.u_back.u_intersect.beat_window_end), \
     .skid_full(u_bench.dut.u_lane``n.u_back.u_out_packer.skid_full), \
     .child_request(u_bench.dut.u_lane``n.u_streamer.tile_request), \
     .child_grant(u_bench.dut.u_lane``n.u_streamer.tile_grant), \
@@ -388,8 +490,8 @@ module nlf_idle_monitor
     .out_ready(u_bench.dut.u_lane``n.out_ready), \
     .out_keep(u_bench.dut.u_lane``n.out_keep), \
     .out_window_end(u_bench.dut.u_lane``n.out_window_end), \
-    .reader_filled(u_bench.dut.u_lane``n.u_reader.filled), \
     .reader_row_valid(u_bench.dut.u_lane``n.u_reader.row_valid), \
+    .reader_header_next(u_bench.dut.u_lane``n.u_reader.header_next), \
     .reader_header_room(u_bench.dut.u_lane``n.u_reader.header_room), \
     .checker_clamp_valid(u_bench.dut.u_lane``n.u_checker.clamp_valid), \
     .checker_clamp_row(u_bench.dut.u_lane``n.u_checker.clamp_row), \
@@ -410,7 +512,11 @@ module nlf_idle_monitor
     .cycle(cycle), \
     .edge_codes(edge_codes[n]), \
     .edge_error(edge_error[n]), \
-    .ends_error(ends_error[n]) \
+    .ends_error(ends_error[n]), \
+    .held_error(held_error[n]), \
+    .finish_error(finish_error[n]), \
+    .waiting_error(waiting_error[n]), \
+    .windows_error(windows_error[n]) \
   );
 
   `NLF_LANE_IDLE(0)
@@ -433,7 +539,16 @@ module nlf_idle_monitor
       stop($sformatf("lanes %b: slots %h disagree with their causes, or a record was not dealt or came faster than the front end allows",
                      edge_error, edge_codes));
     if (checking && ends_error != 4'b0)
-      stop($sformatf("lanes %b: a taken beat's window ends disagree with the expansion's flag for two ends", ends_error));
+      stop($sformatf("lanes %b: a taken beat's window ends disagree with the expansion's count of ends", ends_error));
+    if (checking && held_error != 4'b0)
+      stop($sformatf("lanes %b: the expansion's counts of the held record disagree with its total", held_error));
+    if (checking && finish_error != 4'b0)
+      stop($sformatf("lanes %b: the intersect's finish count disagrees with the window ends of the beat taken before",
+                     finish_error));
+    if (checking && waiting_error != 4'b0)
+      stop($sformatf("lanes %b: the progress tracker's waiting count did not move by the finish count", waiting_error));
+    if (checking && windows_error != 4'b0)
+      stop($sformatf("lanes %b: LANE_WINDOWS did not move by the finish count", windows_error));
   end
 
   // what the distributor does at each edge, and the rows on the validity links
@@ -515,52 +630,58 @@ module nlf_idle_monitor
     $display("IDLE %stotal cycles %0d children %0d idle %0d", label, last - first, children, idle_total);
   endfunction
 
-  // each beat of the span that left slots unused because it closed two windows, with the sizes of its
-  // windows and the next one, and whether the next record was ready when the expansion made the beat
-  function automatic void list_two_ends(input int span);
-    longint beats = 0, slots = 0, ready_beats = 0, ready_slots = 0, third_slots = 0, fourth_beats = 0, fourth_slots = 0;
+  // each beat of the span that left slots unused because it closed two or three windows, with the
+  // sizes of its windows and the next one, and whether the next record was ready when the expansion
+  // made the beat
+  function automatic void list_ends(input int span);
+    longint beats[2:3] = '{0, 0}, slots[2:3] = '{0, 0};
+    longint ready_beats = 0, ready_slots = 0, third_slots = 0, fourth_slots = 0;
     for (int lane = 0; lane < LANES; lane++) begin
-      two_ends_beat_t list[$];
+      ends_beat_t list[$];
       case (lane)
-        0: list = u_lane0.two_ends_beats;
-        1: list = u_lane1.two_ends_beats;
-        2: list = u_lane2.two_ends_beats;
-        default: list = u_lane3.two_ends_beats;
+        0: list = u_lane0.ends_beats;
+        1: list = u_lane1.ends_beats;
+        2: list = u_lane2.ends_beats;
+        default: list = u_lane3.ends_beats;
       endcase
       foreach (list[entry]) begin
-        int    index, idle, next_slots, fills;
-        string next, ready;
+        int    index, idle, next_slots, fills, ends, cause;
+        string next, ready, windows;
         if (!covered_at.exists(list[entry].taken)) continue;
         index = covered_at[list[entry].taken];
         if (index >= span) continue;
+        ends = list[entry].ends;
+        cause = ends == 3 ? THREE_ENDS : TWO_ENDS;
         idle = 0;
-        for (int slot = 0; slot < 8; slot++)
-          idle += int'(covered[index].codes[lane][5*slot +: 5] == 5'(TWO_ENDS));
+        for (int slot = 0; slot < 8; slot++) idle += int'(covered[index].codes[lane][5*slot +: 5] == 5'(cause));
         if (idle == 0) continue;
         next_slots = list[entry].next_children > 0 ? list[entry].next_children : 1;
+        fills = list[entry].next_children < 0 ? 0 : (next_slots < idle ? next_slots : idle);
         if (list[entry].next_children < 0) next = "none";
         else next = $sformatf("%0d", list[entry].next_children);
         if (list[entry].record_ready) ready = "ready";
         else ready = "not ready";
-        $display("IDLE two_ends lane %0d made at edge %0d taken at %0d, windows %0d (%0d slots in the beat) and %0d, idle %0d, next window %s, next record %s",
-                 lane, list[entry].made, list[entry].taken, list[entry].first_children, list[entry].first_slots,
-                 list[entry].second_children, idle, next, ready);
-        beats++;
-        slots += idle;
-        if (list[entry].record_ready && list[entry].next_children >= 0) begin
-          fills = next_slots < idle ? next_slots : idle;
+        if (ends == 3)
+          windows = $sformatf("%0d (%0d slots in the beat), %0d and %0d", list[entry].first_children,
+                              list[entry].first_slots, list[entry].second_children, list[entry].third_children);
+        else
+          windows = $sformatf("%0d (%0d slots in the beat) and %0d", list[entry].first_children,
+                              list[entry].first_slots, list[entry].second_children);
+        $display("IDLE %s lane %0d made at edge %0d taken at %0d, windows %s, idle %0d, next window %s, next record %s",
+                 cause_name(cause), lane, list[entry].made, list[entry].taken, windows, idle, next, ready);
+        beats[ends]++;
+        slots[ends] += idle;
+        if (ends == 3) begin
+          fourth_slots += fills;
+        end else if (list[entry].record_ready) begin
           ready_beats++;
           ready_slots += idle;
           third_slots += fills;
-          if (fills < idle) begin
-            fourth_beats++;
-            fourth_slots += idle - fills;
-          end
         end
       end
     end
-    $display("IDLE two_ends total beats %0d slots %0d; next record ready in %0d beats (%0d slots), a third window fills %0d of them; %0d beats (%0d slots) would need a fourth",
-             beats, slots, ready_beats, ready_slots, third_slots, fourth_beats, fourth_slots);
+    $display("IDLE two_ends total beats %0d slots %0d, next record ready in %0d beats (%0d slots), a third window fills %0d of them; three_ends beats %0d slots %0d, a fourth window fills %0d of them",
+             beats[2], slots[2], ready_beats, ready_slots, third_slots, beats[3], slots[3], fourth_slots);
   endfunction
 
   // the first lane to finish takes its final beat at the first edge after the span
@@ -605,7 +726,7 @@ module nlf_idle_monitor
         if (dealer_counts[state] != 0) line = {line, $sformatf(" %s %0d", DEALER_NAMES[state], dealer_counts[state])};
       $display("IDLE distributor cycles %0d:%s validity_rows %0d", span, line, validity_rows);
     end
-    list_two_ends(int'(span));
+    list_ends(int'(span));
     if (span < covered.size()) $display("IDLE drain from edge %0d", covered[span].edge_cycle);
     count_edges(int'(span), covered.size(), "drain ", 1'b0, drain_children);
     if (children + drain_children != u_bench.ended_busy_indices)
