@@ -865,6 +865,180 @@ def ring_children(case):
 RUNS["ring_children"] = (19, lambda case, scale: ring_children(case))
 
 
+# beats of up to three windows
+
+def shape_chunk(case, sequences):
+    """One chunk that gives each lane, in rotation from lane 0, windows of the given child counts. Parent bits
+    are all ones, so that every child bit shows in child_valid."""
+    rng = case.rng
+    fill_to_lane(case, 0)
+    lengths = []
+    for position in range(len(sequences[0])):
+        for sequence in sequences:
+            lengths += spread(rng, sequence[position], 16 if lengths else 15)
+    offsets = offsets_from_lengths(rng.randrange(0, 100), lengths)
+    spec = ChunkSpec(offsets[-1] + rng.randrange(0, 40), case.next_base, rng.randrange(256), offsets,
+                     child_bits=random_bits(rng, offsets[-1] - offsets[0]))
+    case.next_base = (case.next_base + len(lengths)) & 0xFFFFFFFF
+    case.chunk(spec)
+
+
+def held_shapes(case, sequences, hold=250):
+    """Holds every output while the chunk is dealt, then lets the lanes go with every output ready."""
+    for lane in range(LANES):
+        case.stall(lane, hold)
+    shape_chunk(case, sequences)
+    case.drain()
+
+
+def short_windows(rng, count):
+    return [rng.randint(1, 2) for _ in range(count)]
+
+
+def one_parent(case, children):
+    rng = case.rng
+    start = rng.randrange(0, 1000)
+    spec = ChunkSpec(start + children + rng.randrange(0, 20), case.next_base, rng.randrange(256),
+                     [start, start + children], child_bits=random_bits(rng, children))
+    case.next_base = (case.next_base + 1) & 0xFFFFFFFF
+    case.chunk(spec)
+
+
+def trickle(case, lanes, beats, gap=16):
+    """Lets each of the lanes' outputs take one beat every gap cycles."""
+    for _ in range(beats):
+        for lane in lanes:
+            case.stall(lane, gap)
+        case.delay(gap)
+
+
+def trickled_shapes(case, sequences, lanes, beats, deal=300):
+    """Holds the lanes' outputs while the chunk is dealt, then lets them take a beat every 16 cycles. A lane
+    whose pipeline is full makes a beat only as one leaves, with the records of its next windows at hand,
+    so most beats that it makes from then on hold three short windows."""
+    for lane in lanes:
+        case.stall(lane, deal)
+    shape_chunk(case, sequences)
+    case.delay(deal)
+    trickle(case, lanes, beats)
+
+
+def beats_three_ends(case):
+    start_up(case)
+    case.consumer(CONSUMER_READY)
+
+    # Groups of a window of at least 41 children and two short windows that fit in the rest of its last
+    # beat. A lane reads a window's record in about three cycles, so the short windows are at hand only
+    # behind a window of six beats or more.
+    held_shapes(case, [[42, 2, 2, 41, 3, 4, 52, 1, 3],
+                       [43, 1, 1, 45, 2, 1, 49, 1, 6],
+                       [46, 1, 1, 50, 1, 2, 53, 2, 1],
+                       [41, 5, 1, 44, 2, 2, 51, 1, 4]])
+    case.check_registers()
+    case.end()
+
+
+def beats_start_empty(case):
+    start_up(case)
+    case.consumer(CONSUMER_READY)
+
+    # an empty window mid-beat, and the start of a third window
+    held_shapes(case, [[42, 0, 5, 43, 2, 9],
+                       [45, 0, 1, 41, 0, 10],
+                       [44, 1, 2, 50, 3, 7],
+                       [41, 0, 6, 46, 0, 4]])
+
+    # two empty windows at slots 0 and 1
+    trickled_shapes(case, [[48, 0, 0, 6, 0, 0, 11],
+                           [48, 0, 0, 2, 0, 0, 5],
+                           [56, 0, 0, 4, 0, 0, 1],
+                           [40, 0, 0, 6, 0, 0, 9]], range(LANES), 10)
+    case.drain()
+    case.check_registers()
+    case.end()
+
+
+def beats_short(case):
+    rng = case.rng
+    start_up(case)
+    case.consumer(CONSUMER_READY)
+
+    # Chunks of one parent behind a window of 48 children that fills each pipeline. The held windows'
+    # validity beats must stay within 32, which allows 28 such chunks.
+    every = range(LANES)
+    for lane in every:
+        case.stall(lane, 300)
+    shape_chunk(case, [[48]] * LANES)
+    for _ in range(28):
+        one_parent(case, rng.randint(1, 2))
+    case.delay(300)
+    trickle(case, every, 10)
+    case.drain()
+
+    # at the input's rate
+    for _ in range(20):
+        one_parent(case, rng.randint(1, 2))
+    case.drain()
+    case.check_registers()
+    case.end()
+
+
+def beats_held(case):
+    rng = case.rng
+    model = case.model
+    start_up(case)
+    case.consumer(CONSUMER_READY)
+
+    # Lanes 0 and 1 fill their pipelines with beats of three short windows and are then held while the
+    # others finish. The held lanes have 40 windows, so their LANE_WINDOWS stays below 64 whatever part
+    # of them has passed the intersect.
+    held = (0, 1)
+    trickled_shapes(case, [short_windows(rng, 40) for _ in range(LANES)], held, 12)
+    for lane in held:
+        case.stall(lane, 3000)
+    case.delay(50)
+    case.read(0, REG_STATUS, 0, 0x1)
+    for lane in held:
+        case.read(lane + 1, REG_LANE_STATUS, 1, 0x1)
+        case.read(lane + 1, REG_LANE_WINDOWS, 0, 0xFFC0)
+    for lane in range(2, LANES):
+        case.read(lane + 1, REG_LANE_STATUS, 0, 0xFF01)
+        case.read(lane + 1, REG_LANE_WINDOWS, model.lane_register(lane, REG_LANE_WINDOWS))
+    for lane in held:
+        case.stall(lane, 0)
+    case.drain()
+    case.read(0, REG_STATUS, 1, 0x1)
+    for lane in held:
+        case.read(lane + 1, REG_LANE_STATUS, 0, 0xFF01)
+        case.read(lane + 1, REG_LANE_WINDOWS, model.lane_register(lane, REG_LANE_WINDOWS))
+
+    # core reset with held beats
+    every = range(LANES)
+    trickled_shapes(case, [short_windows(rng, 30) for _ in range(LANES)], every, 10)
+    for lane in every:
+        case.stall(lane, 3000)
+    case.delay(20)
+    case.reset(core=40)
+    for lane in every:
+        case.stall(lane, 0)
+    held_shapes(case, [[42, 2, 2, 44, 1, 1]] * LANES)
+
+    # core reset as beats leave
+    trickled_shapes(case, [short_windows(rng, 30) for _ in range(LANES)], every, 8)
+    case.reset(core=40)
+    for lane in every:
+        case.stall(lane, 0)
+    held_shapes(case, [[45, 1, 2, 41, 2, 2]] * LANES)
+    case.check_registers()
+    case.end()
+
+
+RUNS["beats_three_ends"] = (20, lambda case, scale: beats_three_ends(case))
+RUNS["beats_start_empty"] = (21, lambda case, scale: beats_start_empty(case))
+RUNS["beats_short"] = (22, lambda case, scale: beats_short(case))
+RUNS["beats_held"] = (23, lambda case, scale: beats_held(case))
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--out", type=Path, default=CASES)

@@ -103,3 +103,11 @@ reason = "ring node handshake: request into the core clock, acknowledge and the 
 scheme = "qualified"
 from = ["u_ring_node.request_write", "u_ring_node.request_address", "u_ring_node.request_data", "u_ring_node.core_error", "u_ring_node.core_data"]
 reason = "words held still while the synchronized request or acknowledge that qualifies them is high"
+
+# beats of three windows, empty windows in the middle of a beat, short windows back to back and
+# three-end beats held at the outputs with register reads and core resets; design.json holds the
+# twelve runs that the bench check allows
+[[extra_bench]]
+top = "nlf_tb"
+files = ["tb/nlf_tb.sv"]
+plusargs = ["+test=beats_three_ends", "+test=beats_start_empty", "+test=beats_short", "+test=beats_held"]

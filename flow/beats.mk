@@ -1,0 +1,67 @@
+CHECKS_DIR ?= $(BUILD)/checks
+CHECK_THREADS ?= 2
+
+# Beat shapes: the runs of tests/cases/beats_*.txt under nlf_beat_shapes, which counts the taken output
+# beats by how their slots fall on windows. Each run must show every shape that it was written for.
+beat_runs = beats_three_ends beats_start_empty beats_short beats_held
+beat_bench = tb/nlf_tb.sv tb/nlf_beat_shapes.sv
+beat_required = beats_three_ends:three_ends beats_start_empty:two_ends_start beats_start_empty:empty_middle \
+  beats_start_empty:two_empty beats_short:three_ends beats_held:three_ends beats_held:held_three_ends
+beat_sim_runs = $(subst $(space),$(comma),$(addprefix +test=,$(beat_runs)))
+
+# judges the run logs in folder $(1); a missing log, a run without BENCH PASS or a shape line missing or
+# repeated fails as a shape that was not seen does
+define beat_shapes_judge
+status=0; \
+for run in $(beat_runs); do \
+  log=$(1)/test=$$run.log; \
+  if [ ! -f $$log ]; then echo "FAIL $$run: no log at $$log"; status=1; continue; fi; \
+  grep -q '^BENCH PASS$$' $$log || { echo "FAIL $$run: the run did not end in BENCH PASS"; status=1; }; \
+  echo "$$run:$$(sed -n 's/^SHAPES / /p' $$log | tr -d '\n')"; \
+done; \
+for pair in $(beat_required); do \
+  run=$${pair%%:*}; shape=$${pair#*:}; log=$(1)/test=$$run.log; \
+  [ -f $$log ] || continue; \
+  lines=$$(grep -c "^SHAPES $$shape [0-9][0-9]*$$" $$log); \
+  if [ "$$lines" != 1 ]; then echo "FAIL $$run: $$lines lines give $$shape, expected one"; status=1; continue; fi; \
+  count=$$(sed -n "s/^SHAPES $$shape \([0-9][0-9]*\)$$/\1/p" $$log); \
+  if [ "$$count" -eq 0 ]; then echo "FAIL $$run: no beat with $$shape"; status=1; fi; \
+done; \
+exit $$status
+endef
+
+.PHONY: beat-shapes beat-shapes-bad
+beats_dir = $(CHECKS_DIR)/beats
+beat-shapes:
+	@mkdir -p $(beats_dir)
+	@rm -f $(call sim_logs,$(beats_dir))/*.log
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) sim SIM_BUILD=$(beats_dir) \
+	  SIM_TOP=nlf_beat_shapes SIM_BENCH='$(beat_bench)' SIM_THREADS=$(CHECK_THREADS) SIM_RUNS='$(beat_sim_runs)' \
+	  > $(beats_dir)/runs.log 2>&1 || { tail -12 $(beats_dir)/runs.log; echo "FAIL beat shape runs"; exit 1; }
+	@$(call beat_shapes_judge,$(call sim_logs,$(beats_dir)))
+	@echo "every beat shape was seen in the run written for it"
+
+# Release 1.5's RTL, taken from its commit, makes beats of two windows at most, so the check must fail
+# there on shapes alone. The check must also fail on a folder without logs.
+RELEASE15 = 19af9ec
+release15_dir = $(CHECKS_DIR)/beats_release15
+beat-shapes-bad:
+	@rm -rf $(release15_dir) && mkdir -p $(release15_dir)/src $(release15_dir)/empty
+	@git archive $(RELEASE15) rtl tb/models | tar -x -C $(release15_dir)/src
+	@files="$$(git show $(RELEASE15):design.json | python3 -c 'import json, sys; print(" ".join(json.load(sys.stdin)["files"]))') \
+	  $$(cd $(release15_dir)/src && ls tb/models/*.v rtl/models/*.v)"; \
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) sim SIM_BUILD=$(release15_dir) \
+	  SIM_TOP=nlf_beat_shapes SIM_RTL="$$(for file in $$files; do printf '%s ' $(release15_dir)/src/$$file; done)" \
+	  SIM_BENCH='$(beat_bench)' SIM_THREADS=$(CHECK_THREADS) SIM_RUNS='$(beat_sim_runs)' \
+	  > $(release15_dir)/runs.log 2>&1 || { tail -12 $(release15_dir)/runs.log; echo "FAIL beat shape runs on release 1.5's RTL"; exit 1; }
+	@if ( $(call beat_shapes_judge,$(call sim_logs,$(release15_dir))) ) > $(release15_dir)/judge.log 2>&1; then \
+	  cat $(release15_dir)/judge.log; echo "the beat shape check passed release 1.5's RTL"; exit 1; fi
+	@grep '^FAIL' $(release15_dir)/judge.log
+	@! grep '^FAIL' $(release15_dir)/judge.log | grep -v ': no beat with ' \
+	  || { echo "the beat shape check failed on release 1.5's RTL for another reason"; exit 1; }
+	@echo "the beat shape check fails on release 1.5's RTL ($(RELEASE15)), as it must"
+	@if ( $(call beat_shapes_judge,$(release15_dir)/empty) ) > $(release15_dir)/judge_empty.log 2>&1; then \
+	  cat $(release15_dir)/judge_empty.log; echo "the beat shape check passed a folder without logs"; exit 1; fi
+	@test "$$(grep -c ': no log at ' $(release15_dir)/judge_empty.log)" = "$(words $(beat_runs))" \
+	  || { cat $(release15_dir)/judge_empty.log; echo "the beat shape check failed a folder without logs for another reason"; exit 1; }
+	@echo "the beat shape check fails on a folder without logs, as it must"
