@@ -283,6 +283,12 @@ $(LANE)/7_cts.odb: $(LANE)/6_place.odb flow/lane_cts.tcl $(lane_stage_common)
 	$(call layout,nlf_lane,lane_cts,7_cts,DB_IN=$< $(lane_corners))
 	cat $(LANE)/reports/7_cts.txt
 
+# the allocation loop's worst paths on the placed lane, read before routing
+.PHONY: lane-loop-paths
+lane-loop-paths: $(LANE)/6_place.odb flow/lane_loop_paths.tcl $(lane_stage_common)
+	$(call layout,nlf_lane,lane_loop_paths,loop_paths,DB_IN=$< $(lane_corners))
+	@grep -E '^(Startpoint|Endpoint)|slack' $(LANE)/reports/loop_paths.txt | head -24
+
 # detailed routing is worth starting only from timing within these slacks (ps) at global route
 ROUTE_SETUP_LIMIT ?= -20
 ROUTE_HOLD_LIMIT ?= -5
