@@ -20,7 +20,7 @@ include flow/spares.mk
 include flow/decaps.mk
 
 # the test command that CI runs
-test ci: model-test signoff-bench idle-counts idle-bad beat-shapes beat-shapes-bad ci-flow
+test ci: model-test signoff-bench idle-counts idle-bad beat-shapes beat-shapes-bad beat-follow-bad ci-flow
 
 # reference model self-test and the committed cases
 model-test:
@@ -44,7 +44,7 @@ signoff-bench:
 SIGNOFF_JOBS ?= 4
 signoff_steps = lane-gds lane-final-views top-final top-gds top-views handoff
 signoff_checks = checks checks-bad flat-timing flat-timing-bad clock-figures-bad clock-pins-bad tap-spread-bad \
-  throughput-fixed throughput-fixed-bad idle-counts idle-bad beat-shapes beat-shapes-bad spares spares-bad
+  throughput-fixed throughput-fixed-bad idle-counts idle-bad beat-shapes beat-shapes-bad beat-follow-bad spares spares-bad
 signoff_configs = $(LEVELS)
 signoff:
 	@status=0; \

@@ -275,6 +275,13 @@ While ``outN_ready`` is 1, a beat that ends two windows is followed by the lane'
 first of the two windows had slots in at least seven beats and the lane's next window was dealt, with the validity
 beats that it needs, at least 64 cycles before.
 
+A beat that ends three windows uses up the window record that the lane held ready, so the lane reads its next record
+only after that beat. While ``outN_ready`` is 1, such a beat is followed by the lane's next beat within four
+cycles when ``outN_ready`` was also 1 in the 32 cycles before it and the lane's next window was dealt, with the
+validity beats that it needs, at least 64 cycles before. Just after a longer hold of the output the lane can still be
+tracking the 8 windows that it may hold between its window reader and the output, and it then reads its next record
+later.
+
 Register ring
 -------------
 

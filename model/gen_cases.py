@@ -1033,10 +1033,43 @@ def beats_held(case):
     case.end()
 
 
+def follow_group(rng):
+    """A window of 49 to 60 children and two windows of up to six children, or empty, that fit in the rest
+    of its last beat."""
+    length = 8 * rng.randint(6, 7) + rng.randint(1, 4)
+    rest = 8 - length % 8
+    first = rng.randint(1, rest - 1)
+    second = rng.randint(1, rest - first)
+    return [length] + [0 if slots == 1 and rng.random() < 0.3 else slots for slots in (first, second)]
+
+
+def beats_follow(case):
+    rng = case.rng
+    start_up(case)
+    case.consumer(CONSUMER_READY)
+
+    # A lane's window link brings one window in five cycles, and a group of three windows leaves in about
+    # eleven. The window of 40 to 60 whole beats ahead of every three groups keeps the lanes behind their
+    # links, so that the short windows' records are at hand when the long window ends. Whole beats let the
+    # long window after it start at slot 0.
+    for _ in range(8):
+        sequences = []
+        for _ in range(LANES):
+            sequence = [8 * rng.randint(40, 60)]
+            for _ in range(3):
+                sequence += follow_group(rng)
+            sequences.append(sequence)
+        shape_chunk(case, sequences)
+    case.drain()
+    case.check_registers()
+    case.end()
+
+
 RUNS["beats_three_ends"] = (20, lambda case, scale: beats_three_ends(case))
 RUNS["beats_start_empty"] = (21, lambda case, scale: beats_start_empty(case))
 RUNS["beats_short"] = (22, lambda case, scale: beats_short(case))
 RUNS["beats_held"] = (23, lambda case, scale: beats_held(case))
+RUNS["beats_follow"] = (24, lambda case, scale: beats_follow(case))
 
 
 def main():
