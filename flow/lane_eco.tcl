@@ -25,7 +25,7 @@ if {$setup < 0 || $hold < 0} {
   check_placement -verbose
   global_route -end_incremental
   detailed_route -output_drc $::env(STAGE_DIR)/reports/10_eco_drc.rpt -droute_end_iter 64 \
-    -bottom_routing_layer M1 -top_routing_layer $::env(TOP_LAYER) -verbose 1
+    -bottom_routing_layer M2 -top_routing_layer $::env(TOP_LAYER) -verbose 1
   filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
   check_placement -verbose
   global_connect

@@ -9,8 +9,10 @@ source $::env(FLOW_DIR)/decaps.tcl
 place_decaps
 check_placement -verbose
 
+# Signal wires start at M2, as in global routing, and reach the cells' M1 pins by V1 only. The router's M1
+# patch at a pin of an AOI21x1 broke V0.M1.AUX.3 in lane run 11, as such patches did in run 4 and at the top.
 detailed_route -output_drc $::env(STAGE_DIR)/reports/9_route_drc.rpt -droute_end_iter 64 \
-  -bottom_routing_layer M1 -top_routing_layer $::env(TOP_LAYER) -verbose 1
+  -bottom_routing_layer M2 -top_routing_layer $::env(TOP_LAYER) -verbose 1
 
 # ASAP7 has no antenna rules, so this only confirms that none are set
 check_antennas -report_file $::env(STAGE_DIR)/reports/9_route_antenna.rpt
