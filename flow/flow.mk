@@ -122,9 +122,11 @@ $(TOP)/2_floorplan.odb: $(TOP)/synth/synth.v $(LANE)/views/nlf_lane.lef $(nlf_to
 $(TOP)/3_scan.odb: $(TOP)/2_floorplan.odb flow/scan_swap.tcl
 	$(call layout,nlf_top,scan_swap,3_scan,DB_IN=$<)
 
-# The top is placed at 0.55. At 0.65 its link logic in the spine's middle crowded M3 over the
-# global router's capacity at four gcell edges, and at 0.58 one edge beside a lane's pins was left.
-TOP_PLACE_DENSITY ?= 0.55
+# The top is placed at 0.53. At 0.65 its link logic in the spine's middle crowded M3 over the
+# global router's capacity at four gcell edges, and at 0.58 one edge beside a lane's pins was left. At
+# 0.55 with the lane of three windows a beat, 94 hold buffers on the staging FIFO's inputs south of the
+# north register files left one edge there (top route 21), and 0.53 spreads them.
+TOP_PLACE_DENSITY ?= 0.53
 
 $(TOP)/4_gplace.odb: $(TOP)/3_scan.odb flow/global_place.tcl
 	$(call layout,nlf_top,global_place,4_gplace,DB_IN=$< PLACE_DENSITY=$(TOP_PLACE_DENSITY))
@@ -208,8 +210,9 @@ define check_floorplan
   TOP_LAYER=$($(1)_TOP_LAYER) $(3) $(OPENROAD) scripts/check_floorplan.tcl
 endef
 
-# placed utilization of the lane (%) that leads to 52% in its final layout, and its tolerance (points)
-LANE_PLACED_UTILIZATION ?= 50.6
+# Placed utilization of the lane (%) and its tolerance (points). Beats of three windows added 1.4 points on the fixed
+# outline, and lane run 11 placed at 51.93% leads to 53.45% in the final layout, inside 52 +/- 2.
+LANE_PLACED_UTILIZATION ?= 51.9
 LANE_PLACED_TOLERANCE ?= 0.6
 lane_placed = PLACED_UTILIZATION=$(LANE_PLACED_UTILIZATION) PLACED_TOLERANCE=$(LANE_PLACED_TOLERANCE)
 
