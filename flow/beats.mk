@@ -1,7 +1,7 @@
 CHECKS_DIR ?= $(BUILD)/checks
 CHECK_THREADS ?= 2
 
-# Beat shapes: the runs of tests/cases/beats_*.txt under nlf_beat_shapes, which counts the taken output
+# Beat shapes: the runs of beat_runs under nlf_beat_shapes, which counts the taken output
 # beats by how their slots fall on windows. Each run must show every shape that it was written for, and
 # no beat after three window ends may be late.
 beat_runs = beats_three_ends beats_start_empty beats_short beats_held beats_follow

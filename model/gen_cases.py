@@ -1072,6 +1072,78 @@ RUNS["beats_held"] = (23, lambda case, scale: beats_held(case))
 RUNS["beats_follow"] = (24, lambda case, scale: beats_follow(case))
 
 
+def pair_windows(rng, pairs):
+    """Child counts for one lane: a window of seven beats and a short window that ends in its last beat, then
+    pairs whose long window starts in the beat before, as its third window, and fills exactly six more beats."""
+    tail = rng.randint(1, 6)
+    short = rng.randint(1, 7 - tail)
+    counts = [48 + tail, short]
+    room = 8 - tail - short
+    for _ in range(pairs - 1):
+        rest = rng.randint(41, 46)
+        last = (rest - 1) % 8 + 1
+        short = rng.randint(1, 7 - last)
+        counts += [room + rest, short]
+        room = 8 - last - short
+    return counts
+
+
+def beats_pairs(case):
+    rng = case.rng
+    start_up(case)
+    case.consumer(CONSUMER_READY)
+
+    # With the records queued behind a hold, each long window's record is complete in exactly the cycle that
+    # the beat with two window ends before it is made, so a record one cycle later misses the follow.
+    for lane in range(LANES):
+        case.stall(lane, 400)
+    shape_chunk(case, [pair_windows(rng, 12) for _ in range(LANES)])
+    case.emit("T", 1)
+    case.drain()
+    case.emit("T", 0)
+    case.check_registers()
+    case.end()
+
+
+def tiles_parent(case):
+    rng = case.rng
+    start_up(case)
+    case.consumer(CONSUMER_READY)
+
+    # Lane 3 is held until its window queue is full, with a short window's header left in its link buffer
+    # ahead of its parent read while the next chunk's parent beat lands in the neighbouring tile slot.
+    # The trickle leaves beats of three windows between the reader and the intersect, so that the reader
+    # holds no pending header and the checker stops at a window's last row. Consecutive short chunks
+    # have complementary parent bits, and the run is made twice with the parent beats one slot apart.
+    # The 796 empty windows put the stop near the middle of the short chunks (it falls among them for
+    # 784 to 808), and the short chunks' parent beats stay within 32 of the lane's oldest need.
+    for shift in range(2):
+        fill_to_lane(case, 0)
+        if case.model.parent_beats % 2 != shift:
+            case.chunk(ChunkSpec(0, 0, 0, [0] * 50))
+        case.drain()
+
+        case.stall(3, 300)
+        case.chunk(ChunkSpec(0, 0, 0, [0] * (16 * 796)))
+        case.delay(300)
+        trickle(case, [3], 8)
+
+        case.stall(3, 3000)
+        pattern = rng.getrandbits(64)
+        for _ in range(12):
+            lengths = [rng.randrange(0, 3) for _ in range(47)] + [rng.randrange(1, 3) for _ in range(5)]
+            case.chunk(ChunkSpec(200, case.next_base, 1, offsets_from_lengths(0, lengths), parent_bits=pattern))
+            case.next_base += 52
+            pattern ^= (1 << 64) - 1
+        case.drain()
+    case.check_registers()
+    case.end()
+
+
+RUNS["beats_pairs"] = (25, lambda case, scale: beats_pairs(case))
+RUNS["tiles_parent"] = (26, lambda case, scale: tiles_parent(case))
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--out", type=Path, default=CASES)
