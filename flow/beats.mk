@@ -53,25 +53,23 @@ beat-shapes:
 	@$(call beat_shapes_judge,$(call sim_logs,$(beats_dir)))
 	@echo "every beat shape was seen in the run written for it, and no beat after three window ends was late"
 
-# Release 1.5's RTL, taken from its commit, makes beats of two windows at most, so the check must fail
-# there on shapes alone. The check must also fail on a folder without logs.
-RELEASE15 = 19af9ec
+# Release 1.5's back end, made from the RTL by a committed patch, makes beats of two windows at most, so the
+# check must fail there on shapes alone. The check must also fail on a folder without logs.
 release15_dir = $(CHECKS_DIR)/beats_release15
+release15_patch = tests/cases/beats/release15_back_end.patch
 beat-shapes-bad:
 	@rm -rf $(release15_dir) && mkdir -p $(release15_dir)/src $(release15_dir)/empty
-	@git archive $(RELEASE15) rtl tb/models | tar -x -C $(release15_dir)/src
-	@files="$$(git show $(RELEASE15):design.json | python3 -c 'import json, sys; print(" ".join(json.load(sys.stdin)["files"]))') \
-	  $$(cd $(release15_dir)/src && ls tb/models/*.v rtl/models/*.v)"; \
-	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) sim SIM_BUILD=$(release15_dir) \
-	  SIM_TOP=nlf_beat_shapes SIM_RTL="$$(for file in $$files; do printf '%s ' $(release15_dir)/src/$$file; done)" \
+	@cp -r rtl $(release15_dir)/src/ && patch -s -d $(release15_dir)/src -p1 < $(release15_patch)
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) sim SIM_BUILD=$(release15_dir) \
+	  SIM_TOP=nlf_beat_shapes SIM_RTL='$(addprefix $(release15_dir)/src/,$(filter rtl/%,$(SIM_RTL))) $(filter-out rtl/%,$(SIM_RTL))' \
 	  SIM_BENCH='$(beat_bench)' SIM_THREADS=$(CHECK_THREADS) SIM_RUNS='$(beat_sim_runs)' \
-	  > $(release15_dir)/runs.log 2>&1 || { tail -12 $(release15_dir)/runs.log; echo "FAIL beat shape runs on release 1.5's RTL"; exit 1; }
+	  > $(release15_dir)/runs.log 2>&1 || { tail -12 $(release15_dir)/runs.log; echo "FAIL beat shape runs on release 1.5's back end"; exit 1; }
 	@if ( $(call beat_shapes_judge,$(call sim_logs,$(release15_dir))) ) > $(release15_dir)/judge.log 2>&1; then \
-	  cat $(release15_dir)/judge.log; echo "the beat shape check passed release 1.5's RTL"; exit 1; fi
+	  cat $(release15_dir)/judge.log; echo "the beat shape check passed release 1.5's back end"; exit 1; fi
 	@grep '^FAIL' $(release15_dir)/judge.log
 	@! grep '^FAIL' $(release15_dir)/judge.log | grep -v ': no beat with ' \
-	  || { echo "the beat shape check failed on release 1.5's RTL for another reason"; exit 1; }
-	@echo "the beat shape check fails on release 1.5's RTL ($(RELEASE15)), as it must"
+	  || { echo "the beat shape check failed on release 1.5's back end for another reason"; exit 1; }
+	@echo "the beat shape check fails on release 1.5's back end ($(release15_patch)), as it must"
 	@if ( $(call beat_shapes_judge,$(release15_dir)/empty) ) > $(release15_dir)/judge_empty.log 2>&1; then \
 	  cat $(release15_dir)/judge_empty.log; echo "the beat shape check passed a folder without logs"; exit 1; fi
 	@test "$$(grep -c ': no log at ' $(release15_dir)/judge_empty.log)" = "$(words $(beat_runs))" \
