@@ -395,7 +395,8 @@ reading of the changed bench and idle monitor (commit ceec27a), with probe cases
      - ``fixed160`` and ``fixed192`` still lose 40 and 8 slots to an empty expansion cycle after a beat that closed
        two windows in all eight slots while the next record waited, which the reload copy was to remove.
      - Minor
-     - None in this release; the cause was not looked into. The losses at these lengths are mostly the dealing's.
+     - None in release 1.5. The cause was found and removed in release 2.0 (W5). The losses at these lengths are
+       mostly the dealing's.
      - ``make idle-counts`` (``two_ends_reload`` in the span's counts)
    * - T3
      - A core reset between ``M 1`` and ``M 0`` clears the bench's window counts, so the windows that it drops count
@@ -424,3 +425,112 @@ reading of the changed bench and idle monitor (commit ceec27a), with probe cases
      - The monitor finds the first lane's final beat from the lanes' taken beats and stops a run whose span does not
        end with the covered edge before it.
      - ``tests/cases/idle/span_last_lane.patch`` in ``make idle-bad``
+
+Review of three windows a beat
+------------------------------
+
+The plan for beats of up to three windows was read before the change, and W1 to W4 are its findings. One reading of the
+changed RTL before layout, with probe cases of its own and a synthesis of both forms, found W5 to W11. The layout
+figures come from lane runs 10 to 12 and top routes 19 to 22 (record of three windows a beat).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - W1
+     - The latency run's two-end pairs deal windows of 49, 0 and 71 children to one lane. With three windows a beat
+       its seventh beat holds child 49, the empty window's slot and children 1 to 6 of the next window, and an
+       intersect that shifts the child bits only behind an empty first window gives slot 2 the wrong child bit.
+     - Serious
+     - Each slot carries the count of empty windows ahead of it in its beat (0 to 2), and the intersect takes its
+       child bit that many places earlier.
+     - The twelve runs of ``design.json``; ``+test=beats_start_empty`` (one and two empty windows ahead of kept
+       slots, make beat-shapes). An intersect that counts two empty windows as one passed the twelve runs and failed
+       beats_start_empty.
+   * - W2
+     - The active window has 3 slots left, the waiting one 2 children and the held record 60. In one cycle the loop
+       must close the waiting window and continue the record with 57 left at slot 5, which would put a second adder
+       on the record's total in series in the allocation loop.
+     - Serious
+     - The third window is only the held record. Its counts per room of 1 to 7 slots are registered from the
+       record's total, and the loop selects them one-hot on the room. A record completed in the closing cycle joins
+       only as the second window.
+     - ``make lane-loop-paths`` on the placed lane at SS: worst loop path 49.3 ps of slack (from the reader's total,
+       through the record's own slots, as before the change), worst from the loop's own registers 84.2 ps. The lane's
+       sign-off timing.
+   * - W3
+     - A second waiting window and the third window's fields through the compare and encode stages come to 1,300 to
+       1,700 cells and a final utilization of about 54%, at the edge of the floorplan check (52 +/- 2), with the die
+       188 um2 under its ceiling.
+     - Serious
+     - No second waiting register. Trial synthesis before layout: 18,479 cells and 5,169 registers in the first form,
+       18,161 cells and 5,131 registers after W7 (release 1.5: 17,354 and 4,940). The outline stays as released.
+     - The floorplan check and the cell shares on the final lane: 53.45% on lane run 12, 53.15% without the spare
+       cells, inside 52 +/- 2 (first form 53.99%); the placed lane at 51.93% against the check's 51.9% +/- 0.6
+   * - W4
+     - With the outputs held, the compare and encode stages each hold a beat of three ends. On release the intersect
+       takes both in two cycles, the due count reaches 5 and a two-bit backlog keeps 0 instead of 4, so windows stay
+       tracked, the lane reads busy and ``LANE_WINDOWS`` reads low.
+     - Serious
+     - The intersect counts 0 to 3 finished windows a cycle, and the progress tracker and ``LANE_WINDOWS`` take the
+       count, so no backlog is needed.
+     - ``+test=beats_held`` (three-end beats held at the outputs, ``LANE_WINDOWS`` and ``LANE_STATUS`` read during
+       the hold and after it, the bench's idle check at the end); the idle monitor's finish check and its planted
+       faults ``finish_one_a_beat``, ``waiting_low_bit`` and ``windows_low_bit`` in make idle-bad.
+   * - W5
+     - With the record taken a cycle after the beat that copies it, the reader took the next header a cycle late.
+       In the latency run a beat closed a window of 57 children and a one-slot window in all eight slots, the next
+       record came a cycle later, and the bench's check of beats after two window ends failed (out0, cycle 3,375).
+       The same cycle was the cause of Design review T2: ``fixed160`` lost 40 slots to ``two_ends_reload``.
+     - Serious
+     - While a complete record waits, the window reader takes the next header row into a header register of its
+       own (45 flops), so the next record's first row of ends follows in the cycle the record is taken.
+     - The latency run. ``fixed160`` now loses 8 slots and ``fixed192`` 8 to ``two_ends_reload``, one cycle of lane 3
+       each, at start-up, where the window was dealt exactly one front-end latency before the expansion needed it.
+   * - W6
+     - A beat that ends three windows uses up the held record, so the lane's next beat can come four cycles later
+       with the next window dealt long before. The Interface specification's rule for beats after two window ends
+       did not say what holds after three.
+     - Serious
+     - The Interface specification (Beats after two window ends) bounds the next beat after three window ends to
+       four cycles, while the output was ready in the 32 cycles before. Just after a longer hold the lane's window
+       tracker can be full, and the first such beats of beats_held followed 6 cycles later.
+     - make beat-shapes times every such beat (``+test=beats_follow``); make beat-follow-bad.
+   * - W7
+     - The compare stage selected the third window's ends with the exact slot masks, which put the whole allocation
+       loop in front of the 120 ``ended`` selects. Synthesis with ideal clocks gave -29.5 ps on that path.
+     - Serious
+     - Unused slots are cleared by ``keep``, so the compare and the parent selects take the third window's side
+       from the sign and low bits of the waiting window's sum alone.
+     - The placed and routed lane's timing (``compare_ended`` 55.9 ps of slack at placement).
+   * - W8
+     - The held record's counts of the first form took 91 flops.
+     - Minor
+     - The counts hold the record's eighths, the eighths less one, and per room a borrow, the low bits of what
+       remains and whether it fits (53 flops).
+     - The idle monitor's check of the counts against the record's total, and its planted fault
+       ``held_fits_strict`` in make idle-bad.
+   * - W9
+     - ``record_excess``, the record's own slots less 8, is still an adder on the reader's total in the loop
+       whenever no window waits.
+     - Minor
+     - None. The path was met with 49.3 ps at placement and is the same as before the change.
+     - ``make lane-loop-paths``
+   * - W10
+     - The held counts are right only because the reader writes the total at least one edge before the record is
+       complete and keeps it until the record is taken. A later reader that completes a record in its header's
+       cycle would leave them stale.
+     - Minor
+     - The idle monitor compares the counts with the record's total in every cycle in which the record is valid.
+     - make idle-counts and idle-bad (``held_fits_strict``)
+   * - W11
+     - New lint warnings (a truncated constant, unused bits of the empty counts) and a comment that gave two cycles
+       where the reader now gives one.
+     - Minor
+     - Fixed.
+     - Lint of the lane with every warning on: only ``record_take``, read by the idle monitor, is unused.

@@ -7,15 +7,55 @@ connects its signal pins on the block's edges, its supplies on the M8 and M9 mes
 pins. The block's ports, stream format, registers and resets are specified in the Interface
 specification, and its structure in the Design plan.
 
-Release 1.5 (top route 18 with lane run 9) keeps the outlines, pins, supplies and clock structure of release 1.3,
-and its own figures are in Release 1.5 below and in the record of its layouts. The rest of this manual describes
-the layout of top route 17 with lane run 8, both built from commit 2b06b95. Each
+Release 2.0 (top route 22 with lane run 12) keeps the outlines, pins, LEF abstracts, supplies and clock structure of
+release 1.5, and its own figures are in Release 2.0 below and in the record of its layouts
+(``runs/three_windows.rst``). Release 1.5 (top route 18 with lane run 9) kept those of release 1.3. The rest of this
+manual describes the layout of top route 17 with lane run 8, both built from commit 2b06b95. Each
 table names the run its figures come from: top route 17 for the top, lane run 8 for the lane, the flat
 timing of top route 17 and lane run 8 for both levels together, and the whole sign-off runs of those
 layouts (top sign-off 7, and the sign-off of lane run 8). Both sign-off runs read the final GDS files of
 the project's own build. The flat timing and the scan check ran on a build of the same commit from a
 clean checkout, whose final DEF files are identical to the project's. The run records are in
 ``runs/``.
+
+Release 2.0
+-----------
+
+A lane's output beat now holds up to three windows: the end of one window, a whole window, and the start or the whole
+of a third. The stream format is unchanged (Interface specification, Output streams). A consumer sees beats with up to
+three bits of ``window_end``, empty windows in any slot of a beat, and a partly filled beat after three window ends. A
+beat that ends three windows can be followed by the lane's next beat up to four cycles later, while a beat that ends
+two is followed in the next cycle under the conditions of the Interface specification (Beats after two window ends).
+``LANE_WINDOWS`` can grow by up to three in a cycle. The workload gives 32,000 indices per 1,000 cycles on the
+testbench.
+
+.. list-table:: What changed for integration
+   :header-rows: 1
+
+   * - Item
+     - Release 1.5
+     - Release 2.0
+   * - Lane outline (128.304 x 114.480 um), pins, pin order, pin shapes and LEF abstract
+     - as described below
+     - unchanged (the same LEF file)
+   * - Die outline, top pins and supply mesh
+     - as described below
+     - unchanged
+   * - Netlists, placement, wiring, GDS, parasitics and timing views of both levels
+     - lane run 9, top route 18
+     - new layouts (lane run 12, top route 22)
+   * - Lane wiring
+     - signal wires from M1
+     - signal wires from M2, reaching the cells' M1 pins by V1
+   * - Scan chains 0 to 3 (each lane's chain 0)
+     - 4,909 flops
+     - 5,100 flops
+   * - Scan chain 4 (the top's own core flops)
+     - 10,064 flops
+     - 10,064 flops
+   * - Spare cells and decaps
+     - 19 clusters in each lane and 22 in the spine
+     - unchanged in number and kind, placed anew
 
 Release 1.5
 -----------
@@ -826,24 +866,22 @@ through SRAMs in both levels' timing views, the SRAM power above, and with it bo
 Open items
 ----------
 
-The block is not signed off. The lane passes its whole sign-off, and gave SIGNOFF PASS with 28 checks on
-run 9. Top sign-off 8 gave SIGNOFF OPEN, with 28 checks passed, DRC, LVS, routing, IR and levels among
-them, and the throughput goal open. The items still open are the row of ``signoff/pending`` and the droop estimate:
+Release 2.0 is signed off at both levels: the whole sign-off of lane run 12 and of top route 22 (top sign-off 9) gave
+SIGNOFF PASS with 29 checks each, DRC, LVS, routing, IR, levels and the throughput goal among them (32,000 indices per
+1,000 cycles on the bench workload). The items still open are the project's own check of throughput at fixed chunk
+lengths and the droop estimate:
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Figure
-   * - Throughput
-     - 31,996 indices per 1,000 cycles against 32,000 on the bench workload, which allows no idle slot,
-       measured with the bench of commit 30f55ad, which leaves out the pipeline fill and the drain (31,995
-       before, with the drain's slot counted). All 14 idle output slots come from the output encoding's two
-       window ends a beat. The bench change left the design files, views and layouts of release 1.5 as they
-       were.
+   * - Throughput at fixed chunk lengths
+     - 29,462 to 31,991 indices per 1,000 cycles at 160 to 256 parents, where strict rotation of the windows over the
+       lanes, not the lane, sets the rate (``signoff/pending``)
    * - First-cycle droop (an estimate)
-     - 29.3% of VDD in a lane and 65.2% in the top from the decaps alone, against a budget of 10%
-       (record of lane run 9 and top route 18)
+     - 30.5% of VDD in a lane and 69.2% in the top from the decaps alone, against a budget of 10%
+       (record of three windows a beat)
 
 These parts of the hand-off and of the project's own checks are incomplete:
 

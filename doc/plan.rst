@@ -221,8 +221,27 @@ close two windows (Interface specification, Output streams): five beats in lanes
 window's record was already at the expansion's input and held more children than the beat had slots left. By that
 count a third window a beat would fill all 14 slots and none would need a fourth. This is a count of one run, not a
 measurement of the change, which would move the beats after it. The fixed chunk lengths lose no slot this way; their
-losses are those of the dealing above. The next release is to let a lane's beat hold up to three windows; the figures
-are in the record of the throughput runs (Throughput: fixed chunk lengths and idle slots, The drain in the span).
+losses are those of the dealing above. The figures are in the record of the throughput runs (Throughput: fixed chunk lengths and
+idle slots, The drain in the span).
+
+Release 2.0 lets a lane's beat hold up to three windows: the end of the active window, the waiting window when it
+closes in the beat, and then the window reader's held record, whole or started. The held record is the only third
+window, so no second waiting register is needed. Its counts are registered from the record's total, which the reader
+writes with the header row at least one edge before the record is complete. For each room of 1 to 7 slots they hold
+the record's eighths (less one on a borrow), the low bits of what remains after the room, and whether it fits. The
+allocation loop selects them one-hot on the room that the waiting window leaves, so no adder on the record's total is
+added in series in the loop, and the compare stage takes the third window's side from the sign and low bits of the
+waiting window's sum alone. A record completed in the cycle that the active window closes joins that beat only as
+its second window.
+
+Each slot carries the number of empty windows ahead of it in its beat (0 to 2), and the intersect takes its child bit
+that many places earlier in the stream. A beat can finish three windows, so the intersect counts 0 to 3 finishes a
+cycle into the progress tracker and ``LANE_WINDOWS``. While a complete record waits, the window reader takes the next
+window's header row into a register of its own, so the next record's first row of ends follows in the cycle that the
+record is taken. Without it the expansion ran dry for a cycle after a beat that closed two windows in all eight slots,
+and the latency run's check of beats after two window ends failed (Design review, W5). A beat that ends three windows
+uses up the held record, so the lane's next beat can follow up to four cycles later (Interface specification, Beats
+after two window ends).
 
 Floorplan
 ---------
@@ -335,9 +354,12 @@ width is set by its south row of memories unless the top's cells need more: the 
 the ratio of top route 14 (1.124), the port buffers and the SRAMs at 60%. The die grows 36 nm north so that the last M4
 and M6 tracks stand at least 30 nm under the north edge for the ring and scan pins.
 
-The utilization applies at two stages. The floorplan check holds the placed lane to 50.6% +/- 0.6 (lane run 6: 50.5%),
-the figure that leads to 52% once the clock tree, repair and hold buffers are in. The final layouts of lane runs 6 and 7
-are at 52.1% and 51.9%.
+The utilization applies at two stages. Up to release 1.5 the floorplan check held the placed lane to 50.6% +/- 0.6
+(lane run 6: 50.5%), the figure that leads to 52% once the clock tree, repair and hold buffers are in, and the final
+layouts of lane runs 6, 7 and 9 were at 52.1%, 51.9% and 52.5%. Beats of three windows added 777 synthesized cells
+and 191 registers on the same outline (Design review, W3). Lane run 11 placed at 51.93% and its final layout stands at
+53.45%, 53.15% without the spare cells, inside the final check's 52% +/- 2 but 1.45 points over the plan's 52%. The
+check now holds the placed lane to 51.9% +/- 0.6.
 
 .. list-table::
    :header-rows: 1

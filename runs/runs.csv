@@ -33,3 +33,10 @@ lane ECO 1,lane,"functional ECO on lane run 8 to GDS, whole sign-off: SIGNOFF PA
 top ECO 1,top,"top route 17 with the ECO lane's views and GDS, whole sign-off: 28 pass, frozen refused a start equal to the final DEF (then passed from the netlist), the throughput goal open, recorded",+60.9 (extracted),0.0,+8.5 (extracted),0,"0 (router), 0 (deck)",6186.8,:doc:`eco_lane`
 lane run 9,lane,"GDS with spare cells and decaps, whole sign-off: SIGNOFF PASS, recorded","+32.0, sign-off +41.2",0.0,"+10.9, sign-off +10.3",0,"0 (router), 0 (deck)",3460.3,:doc:`spares_decaps`
 top route 18,top,"GDS with spare cells and decaps, whole sign-off 8: SIGNOFF OPEN, the throughput goal open, recorded",+56.0 (extracted); sign-off +59.5,0.0,+8.3 (extracted); sign-off +6.4,0,"0 (router), 0 (deck)",6261.9,:doc:`spares_decaps`
+lane run 10,lane,"GDS, first form of three windows a beat (not committed)",+24.1,0.0,+10.1,0,0 (router),3674.8,:doc:`three_windows`
+top route 19,top,GDS on lane run 10,+51.0 (extracted),0.0,+6.8 (extracted),0,0 (router),,:doc:`three_windows`
+lane run 11,lane,"GDS, whole sign-off: drc (V0.M1.AUX.3) and record failed",+49.4,0.0,+9.4,0,"0 (router), 1 (deck)",3596.0,:doc:`three_windows`
+top route 20,top,GDS on lane run 11,+61.4 (extracted),0.0,+10.0 (extracted),0,0 (router),6206.4,:doc:`three_windows`
+lane run 12,lane,"GDS, signal wires from M2, whole sign-off: SIGNOFF PASS, recorded",+49.1,0.0,+8.9,0,"0 (router), 0 (deck)",3596.0,:doc:`three_windows`
+top route 21,top,"global route on lane run 12, stopped at its gate",+29.1 (global route),0.0,+9.0 (global route),1,,,:doc:`three_windows`
+top route 22,top,"GDS on lane run 12 at density 0.53, whole sign-off: SIGNOFF PASS, recorded",+48.7 (extracted),0.0,+8.8 (extracted),0,"0 (router), 0 (deck)",6252.0,:doc:`three_windows`

@@ -1,37 +1,37 @@
 name,figure,value
 nlf_lane,bench_cycles,8343
 nlf_lane,bench_first_index_latency,16
-nlf_lane,bench_indices_per_kcycle,31996
+nlf_lane,bench_indices_per_kcycle,32000
 nlf_lane,bench_latency_worst,16
 nlf_lane,bench_long_indices_per_kcycle,31996
-nlf_lane,cell_area_um2,3460.27
+nlf_lane,cell_area_um2,3596.03
 nlf_lane,core_area_um2,14688.2
 nlf_lane,die_area_um2,14688.2
 nlf_lane,excepted_endpoints,276
 nlf_lane,exceptions,6
-nlf_lane,hold_slack_ns,0.010268
+nlf_lane,hold_slack_ns,0.008763
 nlf_lane,max_delays_ns,1
 nlf_lane,period_ns,1
-nlf_lane,power_mw,26.2525
-nlf_lane,setup_slack_ns,0.041157
-nlf_lane,synth_cells,17350
-nlf_lane,timed_endpoints,21478
-nlf_lane,wire_length_um,162713
+nlf_lane,power_mw,26.5551
+nlf_lane,setup_slack_ns,0.051742
+nlf_lane,synth_cells,18157
+nlf_lane,timed_endpoints,22244
+nlf_lane,wire_length_um,169186
 nlf_top,bench_cycles,8343
 nlf_top,bench_first_index_latency,16
-nlf_top,bench_indices_per_kcycle,31996
+nlf_top,bench_indices_per_kcycle,32000
 nlf_top,bench_latency_worst,16
 nlf_top,bench_long_indices_per_kcycle,31996
-nlf_top,cell_area_um2,6261.88
+nlf_top,cell_area_um2,6252.02
 nlf_top,core_area_um2,13227
 nlf_top,die_area_um2,76812
 nlf_top,excepted_endpoints,740
 nlf_top,exceptions,8
-nlf_top,hold_slack_ns,0.006394
+nlf_top,hold_slack_ns,0.007939
 nlf_top,max_delays_ns,1
 nlf_top,period_ns,1
-nlf_top,power_mw,172.012
-nlf_top,setup_slack_ns,0.059533
-nlf_top,synth_cells,28870
+nlf_top,power_mw,173.17
+nlf_top,setup_slack_ns,0.049101
+nlf_top,synth_cells,28871
 nlf_top,timed_endpoints,45982
-nlf_top,wire_length_um,724631
+nlf_top,wire_length_um,739554

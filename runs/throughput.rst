@@ -524,11 +524,83 @@ next record ready and a next window of 45 to 82 children, so a third window woul
 None of the seven fixed-length runs has a ``two_ends`` slot, so a third window recovers nothing there. ``fixed160``
 and ``fixed192`` do count ``two_ends_reload`` slots (40 and 8): the expansion is empty in the cycle after a beat that
 closed two windows in all eight slots while the next record waited, which the reload copy was to remove. Their cause
-was not looked into; it is listed as a finding, and the losses at these lengths are mostly the dealing's (above).
+was found in release 2.0 (below), and the losses at these lengths are mostly the dealing's (above).
 
 With this bench the sign-off's bench, placement and goals checks were rerun at both levels and recorded, and its
 function checks rerun (Release runs, Release 1.5 with the bench of commit 30f55ad). ``signoff/pending`` carries the
 new figures.
+
+Three windows a beat (release 2.0)
+----------------------------------
+
+Release 2.0's lane lets a beat hold up to three windows, with the window reader's held record as the third, and its
+reader takes the next header row while a record waits (Design plan, Throughput measurement and three windows a beat).
+The figures below are runs of commit 0f01083 with the locked bench, the same workload and the same checks as
+release 1.5 (``make idle-counts``, ``make throughput-fixed``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Release 1.5
+     - Release 2.0
+     - Idle slots of release 2.0 by cause
+   * - ``workload``
+     - 31,996 (14 idle, all ``two_ends``)
+     - **32,000**, 119,424 children in 3,732 cycles
+     - none
+   * - ``long``
+     - 31,996
+     - 31,996
+     - 16 ``child_stream`` (lane 0)
+   * - ``fixed160``
+     - 31,905
+     - 31,956
+     - 74 ``deal_stream``, 8 ``two_ends_reload``
+   * - ``fixed176``
+     - 29,447
+     - 29,462
+     - 5,146 ``deal_stream``
+   * - ``fixed192``
+     - 31,902
+     - 31,953
+     - 80 ``deal_stream``, 8 ``two_ends_reload``
+   * - ``fixed200``
+     - 31,991
+     - 31,991
+     - 16 ``deal_stream``
+   * - ``fixed208``
+     - 30,102
+     - 30,109
+     - 3,640 ``deal_stream``, 136 ``deal_credit_other``
+   * - ``fixed240``
+     - 30,117
+     - 30,130
+     - 2,983 ``deal_stream``, 616 ``deal_credit_other``, 126 ``front_end``
+   * - ``fixed256``
+     - 31,978
+     - 31,987
+     - 24 ``deal_stream``
+
+No beat of the workload's span left a slot after its last window end. Four beats took a third window (lane 0 at
+expansion cycles 622, 2,215 and 2,880, lane 2 at 511), and none of those third windows closed in its beat, so the
+workload has no beat with three window ends. The workload's drain keeps its one ``deal_input`` slot, outside the span.
+Release 1.0's RTL still gives 31,950 with 185 idle slots by the same causes as before (``make idle-release10``).
+
+The first form of the change, without the reader's header register, failed the latency run's check of beats after
+two window ends (out0 at cycle 3,375): a beat closed a window of 57 children and a one-slot window in all eight slots,
+and the next record came a cycle later because the reader had taken its header a cycle after the record before was
+copied. That cycle was also the cause of the ``two_ends_reload`` slots of ``fixed160`` (40 in release 1.5). The
+header register removes it. The 8 slots left in ``fixed160`` and ``fixed192`` are one cycle of lane 3 at start-up,
+after a beat that closed the active window and the chunk's one-parent window in all eight slots, where the next
+window was dealt exactly one front-end latency before the expansion needed it, while the distributor dealt the other
+three lanes. The losses at these lengths stay those of the dealing.
+
+A beat with three window ends uses up the held record, so the lane's next beat follows up to four cycles later
+(Interface specification, Beats after two window ends). ``+test=beats_follow`` makes 96 such beats with every output
+ready, and the 82 whose next window was complete at the input 64 cycles before all followed at exactly four cycles
+(``make beat-shapes``). Just after a longer hold the lane's window tracker can still be full, so the reader cannot take
+the next header early: the first three-end beats after the hold of ``+test=beats_held`` followed six cycles later.
 
 Not checked
 -----------
