@@ -1,6 +1,70 @@
 Release runs
 ============
 
+Release 2.0
+-----------
+
+``make signoff THREADS=8 SIGNOFF_JOBS=8`` ran on a clean clone of commit 7529655, with ``build`` a link to an empty
+folder, from 03:03 to 03:55 UTC on 2026-12-25 (52 minutes on 15 cores, 8.4 GB at most), beside the release runs of
+the sign-off in the project's folder. It built both levels from their RTL, the hand-off folder and the project's own
+checks on the final layouts, then ran the whole sign-off of the lane and of the top and the droop estimate. The run
+exited with status 0. Release 2.0 is commit 7529655.
+
+Its final DEFs are identical to those of lane run 12 and top route 22 (``runs/three_windows.rst``):
+
+.. code-block:: text
+
+   3169fc44a86c27f4081f58d8684eb4eb39454a1c3769561a15d298128cba4301  build/nlf_lane/final.def
+   396b10debe1a4547e6dbd2324bd9b057911d67e4d0359b8b2d7c150e589ffced  build/nlf_top/final.def
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - scan shift through every chain
+     - pass: both lane chains (chain 0: 5,100 flops) and all six top chains (chain 4: 10,064)
+   * - four-state reset check, cell shares
+     - pass; lane utilization 53.45%, 53.15% without the spares; hold buffers 3.75% and 1.57%
+   * - flat timing of both levels
+     - ``func`` setup +52.9 ps at SS and hold +8.9 ps at FF, ``shift`` +150.7 ps and +8.9 ps; insertion 405.2 ps,
+       skew 68.7 ps at SS
+   * - throughput at fixed chunk lengths
+     - open on its pending row (29,462 to 31,991)
+   * - idle slots, beat shapes
+     - workload 32,000 with no idle slot; every beat shape seen in its run, no late beat after three window ends
+   * - spare cells of both levels
+     - pass: 19 and 22 clusters, worst logic cell 17.2 and 17.3 um from its nearest cluster, 35.8 and 36.6 um from
+       its second
+   * - every bad input
+     - fails, as it must
+   * - sign-off of ``nlf_lane``
+     - SIGNOFF PASS: 29 passed, the planted fault, DRC, LVS and record among them
+   * - sign-off of ``nlf_top``
+     - SIGNOFF PASS: 29 passed, levels, goals (``bench_indices_per_kcycle`` 32,000), DRC, LVS and record among them
+   * - droop estimate
+     - lane 30.5% and top 69.2% of VDD from the decaps alone, against a budget of 10% (an estimate); the estimate
+       fails on its bad inputs, as it must
+
+.. code-block:: text
+
+   scan shift: all 6 chains pass
+   XCHECK PASS: 400 core and 40 ring cycles after reset, every control output known
+   OPEN throughput-fixed (signoff/pending)
+   SIGNOFF PASS nlf_lane: 29 passed; not applicable: lock, frozen, antenna, rebuilt, levels
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS nlf_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+The clean clone has no specification lock beside it, so its lock checks were not applicable; in the project's folder
+they pass. In the project's folder, on the build of lane run 12 and top route 22 (the same DEF checksums), ``signoff
+run signoff/nlf_lane.toml --release`` gave ``SIGNOFF PASS nlf_lane: 30 passed`` and ``signoff run
+signoff/nlf_top.toml --release`` gave ``SIGNOFF PASS nlf_top: 30 passed`` (the lock and the record among them).
+
+Release 1.5 still builds from its commit: on a clean clone of commit 19af9ec, ``make lane-gds lane-final-views
+top-final THREADS=8`` gave final DEFs with the SHA-256 sums listed under Release 1.5 below (9b79c374...,
+23755949...). Its sign-off was not run again.
+
 Release 1.5 with the bench of commit 30f55ad
 --------------------------------------------
 
