@@ -336,7 +336,7 @@ def cluster_problems(members):
     return problems
 
 
-def untied_inputs(spares, spare_nets, macros):
+def untied_inputs(spares, spare_nets, macros, skip=frozenset()):
     """Spare gates and flops whose tied inputs miss their own cluster's TIEHI and TIELO outputs."""
     named = {name: SPARE_NAME.match(name).group(1, 2) for name in spares if SPARE_NAME.match(name)}
     tie_outputs = {}
@@ -356,6 +356,8 @@ def untied_inputs(spares, spare_nets, macros):
         own_ties = tie_outputs.get(cluster, set())
         loose = []
         for pin in FLOP_TIED_PINS if kind == "flop" else macros[spares[name].master].inputs:
+            if (name, pin) in skip:
+                continue
             net, pins = net_of.get((name, pin), ("unconnected", ()))
             if not any(member in own_ties for member in pins):
                 loose.append(f"{pin} ({net})")
@@ -364,12 +366,88 @@ def untied_inputs(spares, spare_nets, macros):
     return untied
 
 
-def check(args, macros, design, scale, components, spare_nets):
+def read_patch(path):
+    """Spare pins that a change connects, as INSTANCE/PIN NET lines."""
+    patch = {}
+    with open(path) as source:
+        for number, line in enumerate(source, 1):
+            words = line.split("#", 1)[0].split()
+            if not words:
+                continue
+            where = f"{path}:{number}"
+            instance, _, pin = words[0].rpartition("/") if len(words) == 2 else ("", "", "")
+            if not instance or not pin:
+                raise InputError(f"{where}: cannot parse the line, INSTANCE/PIN NET expected")
+            if (instance, pin) in patch:
+                raise InputError(f"{where}: {words[0]} is listed twice")
+            patch[(instance, pin)] = (words[1], where)
+    return patch
+
+
+def pin_nets(spare_nets):
+    net_of = {}
+    members = {}
+    for net, pins in spare_nets:
+        members[net] = set(pins)
+        for pin in pins:
+            net_of[pin] = net
+    return net_of, members
+
+
+def compare_with_base(spares, spare_nets, base_spares, base_nets, patch, macros):
+    """Used spares, loose inputs and patch lines that disagree with the layout."""
+    net_of, members = pin_nets(spare_nets)
+    base_net_of, base_members = pin_nets(base_nets)
+    used = {}
+    loose = []
+    disagree = []
+    judged = set()
+
+    # the patch against the layout
+    for (instance, pin), (listed, where) in patch.items():
+        macro = macros[spares[instance].master] if instance in spares else None
+        if macro is None or pin not in macro.inputs + macro.outputs:
+            disagree.append(f"{where}: {instance}/{pin} is no pin of a spare cell in the layout")
+            judged.add((instance, pin))
+        elif net_of.get((instance, pin)) != listed:
+            disagree.append(f"{where}: {instance}/{pin} is on {net_of.get((instance, pin), 'no net')}, "
+                            f"the patch gives {listed}")
+            judged.add((instance, pin))
+
+    for name in sorted(set(spares) & set(base_spares)):
+        macro = macros[spares[name].master]
+
+        # inputs off their base nets
+        for pin in macro.inputs:
+            net, before = net_of.get((name, pin)), base_net_of.get((name, pin))
+            if (name, pin) in judged or (net == before and net is not None):
+                continue
+            judged.add((name, pin))
+            if net is None:
+                loose.append(f"{name} {pin} (unconnected, {before or 'unconnected'} in the base)")
+            elif (name, pin) in patch:
+                used.setdefault(name, []).append(f"{pin} {net}")
+            else:
+                loose.append(f"{name} {pin} ({net}, {before or 'unconnected'} in the base, not in the patch)")
+
+        # outputs with loads they had not in the base
+        for pin in macro.outputs:
+            net = net_of.get((name, pin))
+            before = base_members.get(base_net_of.get((name, pin)), set())
+            loads = members.get(net, set()) - before - {(name, pin)}
+            if loads:
+                used.setdefault(name, []).append(f"{pin} drives {len(loads)} new "
+                                                 f"load{'s' if len(loads) > 1 else ''} on {net}")
+    return used, loose, disagree, judged
+
+
+def check(args, macros, design, scale, components, spare_nets, base=None, patch=None):
     unknown = sorted({component.master for component in components if component.master not in macros})
     if unknown:
         raise InputError(f"masters in no LEF: {' '.join(unknown[:5])}" + (" ..." if len(unknown) > 5 else ""))
     report = [f"spare cells of {args.level or design or 'the design'} ({args.def_file})"]
     failures = []
+    lost_rows = (0, 0)
 
     # spares and logic cells
     spares = {}
@@ -402,6 +480,40 @@ def check(args, macros, design, scale, components, spare_nets):
         count, kind_area = by_kind[kind]
         report.append(f"{kind:8} {count:5d} {kind_area:9.3f}")
 
+    # used spares against the base
+    used, judged = {}, frozenset()
+    if base is not None:
+        base_file, base_components, base_nets = base
+        base_spares = {component.name: component for component in base_components
+                       if component.name.startswith("spare_")}
+        base_clusters = {SPARE_NAME.match(name).group(1) for name in base_spares if SPARE_NAME.match(name)}
+        used, loose, disagree, judged = compare_with_base(spares, spare_nets, base_spares, base_nets, patch,
+                                                          macros)
+        report += ["", f"base: {base_file}, {len(base_clusters)} clusters, {len(base_spares)} spare cells; "
+                   f"patch: {args.patch or 'none'}, {len(patch)} pins"]
+        if used:
+            report += [f"used spares: {len(used)}", f"{'cluster':>7}  {'cell':22} {'master':22} connections"]
+            for name in sorted(used, key=lambda name: (int(SPARE_NAME.match(name).group(1)), name)):
+                report.append(f"{int(SPARE_NAME.match(name).group(1)):7d}  {name:22} {spares[name].master:22} "
+                              + ", ".join(used[name]))
+        else:
+            report.append("used spares: none")
+        for name in sorted(set(base_spares) - set(spares)):
+            failures.append(f"{name} of the base is gone")
+        for name in sorted(set(spares) - set(base_spares)):
+            failures.append(f"{name} is not in the base")
+        if len(clusters) < len(base_clusters):
+            failures.append(f"cluster count {len(clusters)}, {len(base_clusters)} in the base")
+        for line in loose[:LISTED_DETAILS]:
+            failures.append(f"loose input: {line}")
+        if len(loose) > LISTED_DETAILS:
+            failures.append(f"loose inputs on {len(loose) - LISTED_DETAILS} more spare pins")
+        failures += [f"patch: {line}" for line in disagree]
+    used_kinds = {}
+    for name in used:
+        cluster, kind, index = SPARE_NAME.match(name).groups()
+        used_kinds.setdefault(int(cluster), []).append(f"{kind}_{index}")
+
     # clusters
     centres = {}
     complete = []
@@ -420,14 +532,17 @@ def check(args, macros, design, scale, components, spare_nets):
         else:
             place = f"{'-':>9} {'-':>9} {'-':>13}"
         state = "; ".join(problems) if problems else "complete"
-        report.append(f"{cluster:7d} {place} {len(members):5d}  {state}")
         if problems:
             failures.append(f"cluster {cluster}: {state}")
-        elif cluster in centres:
+        elif cluster in centres and cluster not in used_kinds:
             complete.append(centres[cluster])
+        if cluster in used_kinds:
+            used_text = "used " + " ".join(sorted(used_kinds[cluster]))
+            state = f"{state}; {used_text}" if problems else f"incomplete, {used_text}"
+        report.append(f"{cluster:7d} {place} {len(members):5d}  {state}")
 
     # ties
-    untied = untied_inputs(spares, spare_nets, macros)
+    untied = untied_inputs(spares, spare_nets, macros, judged)
     for line in untied[:LISTED_DETAILS]:
         failures.append(f"input not tied to its own cluster's tie cells: {line}")
     if len(untied) > LISTED_DETAILS:
@@ -437,7 +552,8 @@ def check(args, macros, design, scale, components, spare_nets):
     # count, share and pitch
     spare_area = sum(area(component, macros) for component in spares.values())
     logic_area = sum(area(component, macros) for component in logic)
-    report += ["", f"clusters: {len(clusters)}, {len(complete)} complete, {args.clusters} required"]
+    with_used = f", {len(used_kinds)} with used spares" if base is not None else ""
+    report += ["", f"clusters: {len(clusters)}, {len(complete)} complete{with_used}, {args.clusters} required"]
     if len(clusters) != args.clusters:
         failures.insert(0, f"cluster count {len(clusters)}, {args.clusters} required")
     report.append(f"spare cells: {len(spares)}, {spare_area:.3f} um2")
@@ -466,6 +582,7 @@ def check(args, macros, design, scale, components, spare_nets):
         buckets.setdefault((int(x // bucket_size), int(y // bucket_size)), []).append((x, y))
     worst = [(-1.0, None, None), (-1.0, None, None)]
     beyond = [0, 0]
+    lost = []
     for component in logic:
         box = outline(component, macros[component.master], scale)
         point = ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
@@ -475,6 +592,8 @@ def check(args, macros, design, scale, components, spare_nets):
                 beyond[order] += 1
             if distances[order] > worst[order][0]:
                 worst[order] = (distances[order], component, point)
+        if distances[0] > limits[0] or distances[1] > limits[1]:
+            lost.append((component, point, distances))
     for order, label, wanted in ((0, "nearest", "complete cluster"), (1, "second", "second complete cluster")):
         distance, component, point = worst[order]
         if component is None:
@@ -489,9 +608,26 @@ def check(args, macros, design, scale, components, spare_nets):
                           f"limit {limits[order]:g} um")
             worst_text = f"worst {distance:.3f} um from {component.name}"
         if beyond[order]:
-            failures.append(f"{beyond[order]} of {len(logic)} logic cells have no {wanted} within "
-                            f"{limits[order]:g} um ({worst_text})")
+            line = f"{beyond[order]} of {len(logic)} logic cells have no {wanted} within {limits[order]:g} um"
+            if base is None:
+                failures.append(f"{line} ({worst_text})")
+            else:
+                report.append(line)
     report.append(f"logic cells measured: {len(logic)}")
+
+    # After a change the reach is reported, not judged, since the promise holds for the base release.
+    if base is not None:
+        report.append(f"reach of the complete clusters: reported, not judged; {len(lost)} logic cells lose the "
+                      f"promise of {limits[0]:g} and {limits[1]:g} um")
+        if lost:
+            report += ["", f"{'logic cell':40} {'master':22} {'centre x':>9} {'centre y':>9} {'nearest':>8} "
+                       f"{'second':>8}"]
+            first_row = len(report)
+            for component, point, distances in sorted(lost, key=lambda item: (-item[2][0], item[0].name)):
+                reach = " ".join(f"{distance:8.3f}" if not math.isinf(distance) else f"{'none':>8}"
+                                 for distance in distances)
+                report.append(f"{component.name:40} {component.master:22} {point[0]:9.3f} {point[1]:9.3f} {reach}")
+            lost_rows = (first_row, len(report))
     if unplaced_logic:
         failures.append(f"{unplaced_logic} logic cells are not placed")
     if not logic and not unplaced_logic:
@@ -500,7 +636,7 @@ def check(args, macros, design, scale, components, spare_nets):
     report.append("")
     report += [f"FAIL {line}" for line in failures]
     report.append("FAIL" if failures else "PASS")
-    return report, 1 if failures else 0
+    return report, 1 if failures else 0, lost_rows
 
 
 def main():
@@ -511,19 +647,34 @@ def main():
     parser.add_argument("--near", type=float, default=20.0, help="um to the nearest complete cluster")
     parser.add_argument("--second", type=float, default=40.0, help="um to the second complete cluster")
     parser.add_argument("--level", help="name in the report, the DEF's design by default")
+    parser.add_argument("--base", help="DEF of the same level before a metal-only change")
+    parser.add_argument("--patch", help="spare pins the change connects, INSTANCE/PIN NET a line")
     parser.add_argument("-o", dest="report")
     args = parser.parse_args()
 
     try:
+        if args.patch and not args.base:
+            raise InputError("--patch needs --base")
         macros = read_lefs(args.lef)
         design, scale, components, spare_nets = read_def(args.def_file)
-        report, status = check(args, macros, design, scale, components, spare_nets)
+        base = patch = None
+        if args.base:
+            _, _, base_components, base_nets = read_def(args.base)
+            base = (args.base, base_components, base_nets)
+            patch = read_patch(args.patch) if args.patch else {}
+        report, status, (first_row, end_row) = check(args, macros, design, scale, components, spare_nets, base,
+                                                     patch)
     except (InputError, OSError, UnicodeDecodeError) as error:
         print(f"error: {error}", file=sys.stderr)
-        report, status = [f"error: {error}", "FAIL"], 2
+        report, status, first_row, end_row = [f"error: {error}", "FAIL"], 2, 0, 0
 
+    # a long list of cells goes to the report file only
     text = "\n".join(report) + "\n"
-    sys.stdout.write(text)
+    shown = report
+    if args.report and end_row - first_row > LISTED_DETAILS:
+        shown = (report[:first_row + LISTED_DETAILS]
+                 + [f"... {end_row - first_row - LISTED_DETAILS} more in {args.report}"] + report[end_row:])
+    sys.stdout.write("\n".join(shown) + "\n")
     if args.report:
         try:
             with open(args.report, "w") as out:
