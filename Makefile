@@ -14,13 +14,16 @@ include tools/checks.mk
 include flow/checks.mk
 include tools/sim.mk
 include flow/beats.mk
+include flow/eco2_regs.mk
 -include flow/top_backend.mk
 include flow/handoff.mk
 include flow/spares.mk
 include flow/decaps.mk
+include flow/eco2.mk
+include flow/eco2_bench.mk
 
 # the test command that CI runs
-test ci: model-test signoff-bench idle-counts idle-bad beat-shapes beat-shapes-bad beat-follow-bad ci-flow
+test ci: model-test signoff-bench idle-counts idle-bad beat-shapes beat-shapes-bad beat-follow-bad eco2-regs eco2-regs-bad ci-flow
 
 # reference model self-test and the committed cases
 model-test:
