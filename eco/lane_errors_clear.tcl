@@ -1,8 +1,8 @@
-# ECO 2 in metal only: twelve spare gates of clusters 13 and 18 on release 2.0's lane
+# ECO 2 in metal only: thirteen spare gates of clusters 13 and 18 on release 2.0's lane
 
 # spares and tie nets that the change takes
 set spares {spare_13_nand2_0 spare_13_nand2_1 spare_13_nor2_0 spare_13_nor2_1 spare_13_oai22_0 spare_13_inv_1
-  spare_13_aoi22_0 spare_13_aoi22_1 spare_18_inv_0 spare_18_inv_1 spare_18_nand2_0 spare_18_aoi22_0}
+  spare_13_aoi22_0 spare_13_aoi22_1 spare_18_inv_0 spare_18_inv_1 spare_18_nand2_0 spare_18_aoi22_0 spare_18_aoi22_1}
 unset_dont_touch [get_cells $spares]
 unset_dont_touch [get_nets {spare_13_high spare_13_low spare_18_high spare_18_low}]
 foreach spare $spares {
@@ -91,6 +91,18 @@ connect_pin _13545_ spare_18_nand2_0/B
 connect_pin eco2_writable spare_18_nand2_0/Y
 disconnect_pin _13534_ _26844_/A2
 connect_pin eco2_writable _26844_/A2
+
+# bits 0 and 1 of the response take the write data through their own term, write and address 0x06
+make_net eco2_write_data
+connect_pin _13545_ spare_18_aoi22_1/A1
+connect_pin eco2_scratch_n spare_18_aoi22_1/A2
+connect_pin net387 spare_18_aoi22_1/B1
+connect_pin net387 spare_18_aoi22_1/B2
+connect_pin eco2_write_data spare_18_aoi22_1/Y
+disconnect_pin _13552_ _26821_/B2
+disconnect_pin _13552_ _26831_/B2
+connect_pin eco2_write_data _26821_/B2
+connect_pin eco2_write_data _26831_/B2
 
 # LANE_ID bit 4, the metal revision, reads 1
 make_net eco2_data4_n

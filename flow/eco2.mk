@@ -232,3 +232,21 @@ eco2-top-same-bad:
 	  cat $(CHECKS_DIR)/eco2_top_same_bad.log; echo "the layout comparison passed two different lanes"; exit 1; fi
 	@grep '^FAIL' $(CHECKS_DIR)/eco2_top_same_bad.log
 	@echo "the layout comparison fails on the release and changed lanes, as it must"
+
+# the patched synthesis against the release's: registers whose cones read other inputs, and the cones
+# of the registers that the change alters
+.PHONY: eco2-cones
+eco2-cones: $(LANE_ECO2)/synth/synth.v $(LANE)/synth/synth.v scripts/cone_compare.py
+	@mkdir -p $(LANE_ECO2)/reports
+	python3 scripts/cone_compare.py --base $(LANE)/synth/synth.v --changed $(LANE_ECO2)/synth/synth.v \
+	  --show 'u_registers.errors*' --show 'u_ring_node.core_data*' --show 'u_ring_node.core_error' \
+	  | tee $(LANE_ECO2)/reports/eco_cones.txt
+
+# worst setup and hold through each spare gate that the change uses
+.PHONY: eco2-paths
+eco2-paths: $(LANE_ECO2)/reports/eco_paths.txt
+
+$(LANE_ECO2)/reports/eco_paths.txt: $(LANE_ECO2)/final.def flow/lane_metal_eco_paths.tcl
+	$(call eco2_layout,nlf_lane_eco2,lane_metal_eco_paths,$(LANE_ECO2),eco_paths,DB_IN=$(LANE_ECO2)/final.odb \
+	  SPEF_IN=$(LANE_ECO2)/final.spef $(lane_corners) CLOCK_TREE_BUILT=1)
+	cat $@
