@@ -534,3 +534,76 @@ figures come from lane runs 10 to 12 and top routes 19 to 22 (record of three wi
      - Minor
      - Fixed.
      - Lint of the lane with every warning on: only ``record_take``, read by the idle monitor, is unused.
+
+Review of ECO 2 in metal only
+-----------------------------
+
+The plan for release 2.1, a change of the lane's function on release 2.0's routed lane with its spare gates alone, was
+read before the change, and E3 to E5 are its serious findings. Its minor findings were folded into the plan (the top's
+frozen start, a row for a ring reset during a clear, the patched bench at the top, dont_touch lifted on the used spares
+and tie nets only, the bound on events lost between a read and its clear). E6 to E9 were found while the change was
+made. The figures come from the change's record (ECO 2 in metal only).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E3
+     - The sign-off files each via under both of its metals, so a V3 via lost from a rerouted net, or a new V3 under
+       kept M4 metal, fails the frozen M4 layer. Rerouting each net whose pins change loses such vias.
+     - Serious
+     - New masks V1, V2, M2 and M3 alone. A net that gains a pin keeps its wiring and gets a new M2 and M3 branch,
+       which meets the net at a window of one of its own M2 or M3 wires. Wiring cut from a moved pin stops short of
+       the first frozen via, and a removed via's metal stays where the kept wire needs it.
+     - The lane configuration's frozen layers V3, M4, V4 and M5 (0 changes); make eco2-masks; the record's list of
+       tapped nets with the layers of their release 2.0 wiring.
+   * - E4
+     - The change takes two clusters beside the register block, so a logic cell there is over 20 um from the next
+       complete cluster, and the spare check would fail or quietly drop its promise.
+     - Serious
+     - The spare check takes release 2.0's DEF and the patch's list of spare pins. Used spares are named with their
+       cluster, which counts as incomplete, the reach of the remaining complete clusters is reported with the cells
+       that lose the promise, and a missing cluster or an input that the list does not explain fails.
+     - make eco2-spares on the changed lane; make spares-used and make spares-bad (loose inputs, a spare gone, a list
+       that does not parse or is missing).
+   * - E5
+     - A saturated count needs over 262,000 cycles of faulty windows, and an event in the clear's cycle depends on the
+       crossing's phase and a signal inside the lane, so a change in which the clear wins passes the top-level bench.
+     - Serious
+     - A directed simulation of the lane's ring node and register block drives error events in the exact cycle that
+       the core takes each clear.
+     - make eco2-regs, which fails on release 2.0's RTL and on the planted fault ``clear_wins`` (make eco2-regs-bad).
+   * - E6
+     - The first gate patch widened the ring node's error term to writes at 0x05, but response bits 0 and 1 take the
+       write data through a term of their own, decoded from writes at 0x06, so a write to LANE_ERRORS would have
+       answered with bits 1:0 cleared.
+     - Serious
+     - A thirteenth gate (cluster 18's second AOI22) gives writes at 0x05 or 0x06 to those two terms.
+     - The sign-off's equivalence of the final lane with the patched RTL's synthesis, which failed on
+       ``core_data[0]`` and ``core_data[1]`` before the fix; the ring cases' 0xFFFF writes in gate-level simulation.
+   * - E7
+     - With the clear gated into the reset after the reset's buffer tree and an inverter in series, the reset's
+       port budget left the path to bit 11 of the count 34.6 ps short at SS.
+     - Serious
+     - The reset is taken ahead of its buffer tree, and the active-high reset inputs get reset or clear from an
+       OAI22 fed by the clear decode's first gates, in parallel with the NOR2 that feeds the active-low ones.
+     - The lane's final report (SS setup +49.1 ps, as in release 2.0); make eco2-paths.
+   * - E8
+     - The reset input of bit 1's gate sits under the released reset wire, with the count's bit 0 wire beside it, and
+       no new wire could reach it on M2 without an end-of-line fault.
+     - Minor
+     - Bit 1 is cleared through its count input instead, as bit 0 is.
+     - The router's check of the spliced lane (0 violations); the sign-off's routing and DRC.
+   * - E9
+     - Each new V1 via on a cell pin counts as a change of M1 to the sign-off, though its M1 enclosure lies inside the
+       cell's pin, so the frozen M1 layer fails on every connection that the change makes.
+     - Minor
+     - M1 is left out of the lane configuration's frozen layers, with the reason written there, and the mask
+       comparison of the two releases' GDS judges M1.
+     - make eco2-masks (M1 equal, shape for shape, at both levels); the sign-off's frozen check with M1 kept, which
+       gives 32 M1 changes, every one a V1 via.

@@ -7,8 +7,8 @@ connects its signal pins on the block's edges, its supplies on the M8 and M9 mes
 pins. The block's ports, stream format, registers and resets are specified in the Interface
 specification, and its structure in the Design plan.
 
-Release 2.0 (top route 22 with lane run 12) keeps the outlines, pins, LEF abstracts, supplies and clock structure of
-release 1.5, and its own figures are in Release 2.0 below and in the record of its layouts
+Release 2.1 changes release 2.0's lanes in metal only, as Release 2.1 below describes. Release 2.0 (top route 22
+with lane run 12) keeps the outlines, pins, LEF abstracts, supplies and clock structure of release 1.5, and its own figures are in Release 2.0 below and in the record of its layouts
 (``runs/three_windows.rst``). Release 1.5 (top route 18 with lane run 9) kept those of release 1.3. The rest of this
 manual describes the layout of top route 17 with lane run 8, both built from commit 2b06b95. Each
 table names the run its figures come from: top route 17 for the top, lane run 8 for the lane, the flat
@@ -17,6 +17,55 @@ layouts (top sign-off 7, and the sign-off of lane run 8). Both sign-off runs rea
 the project's own build. The flat timing and the scan check ran on a build of the same commit from a
 clean checkout, whose final DEF files are identical to the project's. The run records are in
 ``runs/``.
+
+Release 2.1
+-----------
+
+Release 2.1 is release 2.0 with ECO 2, made in metal only on the routed lane. Firmware can clear a lane's error count
+by writing ``LANE_ERRORS`` with bit 0 set, and both kinds of write to it now get a normal response. ``LANE_ID`` bits 7:4
+give the lane's metal revision, which reads 1 in release 2.1 and 0 in release 2.0 and earlier, so firmware reads
+``LANE_ID`` of any lane to tell the releases apart and clears the count only where the revision is 1 (Interface
+specification, Lane registers). All four lanes are one layout, so all four change. Every other register and
+behaviour is release 2.0's.
+
+.. list-table:: What changed for integration
+   :header-rows: 1
+
+   * - Item
+     - Release 2.0
+     - Release 2.1
+   * - ``LANE_ERRORS``
+     - read-only, a write gets an error response
+     - cleared by a write with bit 0 set, normal response to every write
+   * - ``LANE_ID``
+     - 0x4C00 plus the lane number
+     - 0x4C10 plus the lane number
+   * - Lane cells and placement
+     - lane run 12
+     - the same cells in the same places; 13 spare gates of clusters 13 and 18 now in use
+   * - Lane masks
+     - lane run 12
+     - new V1, V2, M2 and M3; every other layer, M1 included, unchanged
+   * - Lane outline, pins, pin order and pin shapes
+     - as described below
+     - unchanged; the LEF holds the same 593 pins with the same shapes, with the two supply pins written first
+   * - Lane netlist, parasitics, timing views and GDS
+     - lane run 12
+     - new files; the views' arcs differ by under 0.1 ps on the paths of the change
+   * - Scan chains
+     - each lane's chain 0 5,100 flops, chain 1 69; the top's chains 4 and 5
+     - unchanged
+   * - Top database, netlist, parasitics, LEF
+     - top route 22
+     - unchanged, byte for byte
+   * - Top GDS and timing views
+     - top route 22 with lane run 12
+     - merged with the changed lane, and timed with its views
+   * - Hand-off
+     - ``build/handoff/``
+     - ``build/handoff/`` (release 2.1), with release 2.0 kept in ``build/handoff-2.0/``
+
+A chip that holds release 2.0 needs new V1, V2, M2 and M3 masks of the lanes for release 2.1, and no other mask.
 
 Release 2.0
 -----------

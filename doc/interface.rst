@@ -438,7 +438,8 @@ Lane registers (nodes 1 to 4)
    * - 0x00
      - LANE_ID
      - RO
-     - bits 1:0 the lane number, bits 15:8 0x4C
+     - bits 1:0 the lane number, bits 7:4 the lane's metal revision (1 from release 2.1, 0 in release 2.0 and
+       earlier), bits 15:8 0x4C
    * - 0x01
      - LANE_STATUS
      - RO
@@ -458,8 +459,9 @@ Lane registers (nodes 1 to 4)
      - the child count hold register (release 1.4); bits 31:16 of the live count in releases 1.3 and earlier
    * - 0x05
      - LANE_ERRORS
-     - RO
-     - error events made by the lane, saturating at 0xFFFF
+     - RW
+     - error events made by the lane, saturating at 0xFFFF; a write with bit 0 set clears the count (release 2.1,
+       read-only in release 2.0 and earlier)
    * - 0x06
      - LANE_SCRATCH
      - RW
@@ -472,6 +474,19 @@ however far the count moves in between. The hold register is cleared by the core
 It reads 0 after a core reset until the first LO read, also in the first access after the reset ends. Writes to either
 address are errors and load nothing. In releases 1.3 and earlier LANE_CHILDREN_HI returns bits 31:16 of the live count,
 so a pair of reads can tear where the count passes a multiple of 65,536 between them.
+
+From release 2.1 firmware can clear a lane's error count without a core reset. A write to LANE_ERRORS with bit 0 set
+clears the count in the core cycle that takes the write, and a write with bit 0 clear changes nothing. Both get a
+normal response that carries the data written. An error event in the cycle of the clear is counted after it, so the
+count then reads 1, as with the top's clear through CONTROL. A count that has saturated at 0xFFFF is cleared the same
+way. Releases 2.0 and earlier answer any write to LANE_ERRORS with an error response and leave the count as it is.
+Firmware tells the releases apart by bits 7:4 of LANE_ID, which read 1 from release 2.1 and 0 before.
+
+Events that the lane counts after the core has taken a read of LANE_ERRORS and before it takes the clear are lost.
+The read is taken within 24 ``ring_clk`` cycles before its response leaves ``ring_out``, and the clear within 24 cycles
+after its request's header enters ``ring_in``. The interval is therefore at most 48 ``ring_clk`` cycles plus the ring
+master's own time from the read's response to the write's header. A lane makes at most one error event a core cycle, so
+at most 480 events are lost, and 10 more for each ``ring_clk`` cycle of the master's turnaround.
 
 Where requests meet
 -------------------
@@ -520,6 +535,17 @@ Where requests meet
      - a core reset during either access
      - The access gets an error response unless the core answered before the reset, and the reset clears the hold
        register in either case.
+   * - Lane error count (release 2.1)
+     - a clear by a LANE_ERRORS write and an error event in the same core cycle
+     - The clear acts first, and the event is then counted, so the count reads 1 (also after a clear at 0xFFFF).
+   * - Lane error count (release 2.1)
+     - a ring reset during a LANE_ERRORS write with bit 0 set
+     - The access gets no response. The count is cleared if the core took the request before the reset, and keeps
+       counting from its old value if it had not, so firmware reads LANE_ERRORS to learn which.
+   * - Lane error count (release 2.1)
+     - a core reset during a LANE_ERRORS write
+     - The access gets an error response unless the core answered before the reset, and the reset clears the count in
+       either case.
 
 Lane partition
 --------------

@@ -472,6 +472,25 @@ which make it pessimistic, and takes the workload's average power instead of its
 not a sign-off figure, and the sign-off's IR check stays static. The figures of the layouts are in the record of lane
 run 9 and top route 18.
 
+ECO 2 in metal only (release 2.1)
+---------------------------------
+
+Release 2.1 lets firmware clear a lane's error count with a write to ``LANE_ERRORS`` and gives the lane's metal
+revision in ``LANE_ID``, made on release 2.0's routed lane with its spare gates alone, as a change after tape-out would
+be. The change's RTL, bench, case files and model are patches in ``eco/`` applied to a copy, so release 2.0 still
+builds from the same files. No cell is added, removed, moved or resized, dont_touch is lifted on the used spares and
+their tie nets alone, and no spare flop is needed, so the clock tree and the scan chains stay as they are.
+
+The gate-level patch is written by hand on the release netlist before any routing, since the patched synthesis
+arranges the changed cones anew (187 gates). It reuses the count's reset inputs, its bit 0 and bit 1 count inputs,
+one input of the ring node's error term and one input of each changed response bit, so it takes 13 gates of the two
+clusters next to the register block. The new masks are V1, V2, M2 and M3 alone. A net that gains a pin keeps its
+wiring and gets a branch on M2 and M3, which meets the net at a window of one of its own M2 or M3 wires, and wiring
+cut from a moved pin stops short of the first V3. The new connections are routed in a scratch session in which every
+other wire is a fixed special wire, and are spliced into the released wiring. The spare cells' promise of 20 and 40 um
+is the base release's, and after the change its figures are reported. The figures are in the change's record (ECO 2
+in metal only), and the review in Design review, E3 to E9.
+
 Budgets
 -------
 

@@ -2,8 +2,9 @@
 HANDOFF = $(BUILD)/handoff
 HANDOFF_MODES = func shift
 
-# the lane's final report is written with its final DEF
+# the lanes' final reports are written with their final DEFs
 $(LANE)/reports/final.txt: $(LANE)/final.def
+$(LANE_ECO2)/reports/final.txt: $(LANE_ECO2)/final.def
 
 # level, its build folder and the folder of its timing views
 handoff_files = $(2)/final.odb $(2)/final.gds $(2)/final.v $(2)/final.spef $(2)/reports/final.txt \
@@ -38,17 +39,30 @@ handoff_expected = $(foreach level,nlf_lane nlf_top,$(level).odb $(level).gds $(
   $(foreach corner,SS TT FF,$(level)_$(corner).lib) $(level).v $(level).spef $(foreach mode,$(HANDOFF_MODES),$(level).$(mode).sdc) \
   budgets/$(level).ports.csv budgets/$(level).clocks.csv) budgets/nlf_top.taps.csv
 
-.PHONY: handoff
-handoff: $(call handoff_files,nlf_lane,$(LANE),$(LANE)/final_views) $(call handoff_files,nlf_top,$(TOP),$(TOP)/views)
-	@for file in $^ scripts/budgets.tcl; do test -s $$file || { echo "hand-off: $$file is missing or empty"; exit 1; }; done
-	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)/budgets
-	$(call handoff_level,nlf_lane,$(LANE),$(LANE)/final_views,$(HANDOFF))
-	$(call handoff_level,nlf_top,$(TOP),$(TOP)/views,$(HANDOFF))
-	$(call handoff_sdc,nlf_lane,$(HANDOFF))
-	$(call handoff_sdc,nlf_top,$(HANDOFF))
-	$(call handoff_budgets,nlf_lane,$(LANE),$(HANDOFF))
-	$(call handoff_budgets,nlf_top,$(TOP),$(HANDOFF))
-	@cd $(HANDOFF) && for file in $(handoff_expected); do test -s $$file || { echo "hand-off: $$file was not written"; exit 1; }; done
-	cd $(HANDOFF) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
-	@echo "hand-off in $(HANDOFF):"; cd $(HANDOFF) && find . -type f | sort
+# the hand-off of one release: folder, lane build, lane views, top build, top views
+define handoff_release
+@for file in $(call handoff_files,nlf_lane,$(2),$(3)) $(call handoff_files,nlf_top,$(4),$(5)) scripts/budgets.tcl; do \
+  test -s $$file || { echo "hand-off: $$file is missing or empty"; exit 1; }; done
+rm -rf $(1)
+mkdir -p $(1)/budgets
+$(call handoff_level,nlf_lane,$(2),$(3),$(1))
+$(call handoff_level,nlf_top,$(4),$(5),$(1))
+$(call handoff_sdc,nlf_lane,$(1))
+$(call handoff_sdc,nlf_top,$(1))
+$(call handoff_budgets,nlf_lane,$(2),$(1))
+$(call handoff_budgets,nlf_top,$(4),$(1))
+@cd $(1) && for file in $(handoff_expected); do test -s $$file || { echo "hand-off: $$file was not written"; exit 1; }; done
+cd $(1) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
+@echo "hand-off in $(1):"; cd $(1) && find . -type f | sort
+endef
+
+# Release 2.1 is the hand-off; release 2.0, whose lane it changes in metal only, stays beside it.
+HANDOFF_20 = $(BUILD)/handoff-2.0
+
+.PHONY: handoff handoff-2.0
+handoff: handoff-2.0 $(call handoff_files,nlf_lane,$(LANE_ECO2),$(LANE_ECO2)/final_views) \
+  $(call handoff_files,nlf_top,$(TOP_ECO2),$(TOP_ECO2)/views)
+	$(call handoff_release,$(HANDOFF),$(LANE_ECO2),$(LANE_ECO2)/final_views,$(TOP_ECO2),$(TOP_ECO2)/views)
+
+handoff-2.0: $(call handoff_files,nlf_lane,$(LANE),$(LANE)/final_views) $(call handoff_files,nlf_top,$(TOP),$(TOP)/views)
+	$(call handoff_release,$(HANDOFF_20),$(LANE),$(LANE)/final_views,$(TOP),$(TOP)/views)

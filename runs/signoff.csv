@@ -17,6 +17,24 @@ nlf_lane,setup_slack_ns,0.051742
 nlf_lane,synth_cells,18157
 nlf_lane,timed_endpoints,22244
 nlf_lane,wire_length_um,169186
+nlf_lane_eco2,bench_cycles,8343
+nlf_lane_eco2,bench_first_index_latency,16
+nlf_lane_eco2,bench_indices_per_kcycle,32000
+nlf_lane_eco2,bench_latency_worst,16
+nlf_lane_eco2,bench_long_indices_per_kcycle,31996
+nlf_lane_eco2,cell_area_um2,3596.03
+nlf_lane_eco2,core_area_um2,14688.2
+nlf_lane_eco2,die_area_um2,14688.2
+nlf_lane_eco2,excepted_endpoints,340
+nlf_lane_eco2,exceptions,6
+nlf_lane_eco2,hold_slack_ns,0.008763
+nlf_lane_eco2,max_delays_ns,1
+nlf_lane_eco2,period_ns,1
+nlf_lane_eco2,power_mw,26.5552
+nlf_lane_eco2,setup_slack_ns,0.05258
+nlf_lane_eco2,synth_cells,18319
+nlf_lane_eco2,timed_endpoints,22244
+nlf_lane_eco2,wire_length_um,169579
 nlf_top,bench_cycles,8343
 nlf_top,bench_first_index_latency,16
 nlf_top,bench_indices_per_kcycle,32000

@@ -661,6 +661,14 @@ def command_scratch(args):
             handle.write("%s %s\n" % (name, " ".join("%s/%s" % pin for pin in pins)))
     for name, pins in scratch.items():
         print("route %s: %s" % (name, " ".join("%s/%s" % pin for pin in pins)))
+    # each tapped net with the layers of its released wiring and the window where the branch meets it
+    for name, windows in taps.items():
+        used = collections.Counter(layer for line in base_nets[name].route
+                                   for layer in element_layers(parse_element(line, vias)))
+        x1, y1, x2, y2 = windows[0]["pin"]
+        print("tap %s: released wiring %s; window on %s at %.3f %.3f um" % (
+            name, " ".join("%s %d" % item for item in sorted(used.items())), windows[0]["layer"],
+            (x1 + x2) / 2000, (y1 + y2) / 2000))
     print("scratch nets %d, held nets %d" % (len(scratch), len(held)))
     return 0
 

@@ -13,7 +13,7 @@ gds = "$build/nlf_lane_eco2/final.gds"
 # ECO 2 in metal only on release 2.0's routed lane: spare gates rewired, no cell added, removed, moved or
 # resized, and the new connections routed on M2 and M3 alone.
 # M1 is left out of the frozen layers because the check files each V1 via under M1 as well as M2, so
-# each of the 29 V1 vias that the patch adds or removes on a cell pin counts as an M1 change. The via's
+# each V1 via that the patch adds or removes on a cell pin counts as an M1 change (32 changes). The via's
 # M1 enclosure lies inside the cell's M1 pin, and make eco2-masks finds the M1 mask of both releases
 # equal, shape for shape.
 [frozen]
