@@ -251,7 +251,21 @@ Sign-off
    PASS  goals        6 of 6 items passed, 0 s
    SIGNOFF PASS nlf_lane_eco2: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
-Its mutants include five in the patched register block (the clear inverted, an error count bit stuck in the adder and
+``signoff run signoff/nlf_top_eco2.toml`` (recorded in ``runs/signoff.csv``)::
+
+   PASS  frozen       4 of 4 items passed, 68 s
+   PASS  slack        36 of 36 items passed, 296 s
+   PASS  gatesim      24 of 24 items passed, 1147 s
+   PASS  mutants      2 of 2 items passed, 1805 s
+   PASS  drc          3 of 3 items passed, 2479 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        6 of 6 items passed, 0 s
+   SIGNOFF PASS nlf_top_eco2: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+The top's sign-off gives the same setup (+49.1 ps) and hold (+7.9 ps) as release 2.0's, and its mutants leave the two
+survivors of release 1.5's draw that ``tb/README.rst`` argues unreachable.
+
+The lane's mutants include five in the patched register block (the clear inverted, an error count bit stuck in the adder and
 three others), all caught. The equivalence check failed on ``core_data[0]`` and ``core_data[1]`` before gate 11 was
 added (Design review, E6).
 

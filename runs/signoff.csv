@@ -53,3 +53,21 @@ nlf_top,setup_slack_ns,0.049101
 nlf_top,synth_cells,28871
 nlf_top,timed_endpoints,45982
 nlf_top,wire_length_um,739554
+nlf_top_eco2,bench_cycles,8343
+nlf_top_eco2,bench_first_index_latency,16
+nlf_top_eco2,bench_indices_per_kcycle,32000
+nlf_top_eco2,bench_latency_worst,16
+nlf_top_eco2,bench_long_indices_per_kcycle,31996
+nlf_top_eco2,cell_area_um2,6252.02
+nlf_top_eco2,core_area_um2,13227
+nlf_top_eco2,die_area_um2,76812
+nlf_top_eco2,excepted_endpoints,740
+nlf_top_eco2,exceptions,8
+nlf_top_eco2,hold_slack_ns,0.007939
+nlf_top_eco2,max_delays_ns,1
+nlf_top_eco2,period_ns,1
+nlf_top_eco2,power_mw,173.17
+nlf_top_eco2,setup_slack_ns,0.049101
+nlf_top_eco2,synth_cells,28871
+nlf_top_eco2,timed_endpoints,45982
+nlf_top_eco2,wire_length_um,739554
