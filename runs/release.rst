@@ -1,6 +1,77 @@
 Release runs
 ============
 
+Release 2.1
+-----------
+
+``make signoff THREADS=8 SIGNOFF_JOBS=8`` ran on a clean clone of commit 7dd3515, with ``build`` a link to an empty
+folder, from 06:35 to 08:10 UTC on 2026-12-25 (94 minutes on 15 cores), beside the release runs of the two ECO
+configurations in the project's folder. It built release 2.0 from its RTL, made ECO 2 on its lane, wrote the hand-off
+folders of both releases, ran the project's own checks on the final layouts of both, then the whole sign-off of the
+four configurations and the droop estimate. The run exited with status 0. Release 2.1 is commit 7dd3515.
+
+Release 2.0's final DEFs keep their checksums, and the changed lane's DEF is that of the ECO record
+(``runs/eco2_lane.rst``). The changed top's DEF is release 2.0's:
+
+.. code-block:: text
+
+   3169fc44a86c27f4081f58d8684eb4eb39454a1c3769561a15d298128cba4301  build/nlf_lane/final.def
+   396b10debe1a4547e6dbd2324bd9b057911d67e4d0359b8b2d7c150e589ffced  build/nlf_top/final.def
+   3dfa1a25654321d3ba9180c9c3628c422a27ff659d76631402b007effd5465de  build/nlf_lane_eco2/final.def
+   396b10debe1a4547e6dbd2324bd9b057911d67e4d0359b8b2d7c150e589ffced  build/nlf_top_eco2/final.def
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - release 2.0's own checks
+     - as in Release 2.0 below; throughput at fixed chunk lengths open on its pending row
+   * - ECO 2's register runs, cases and patched bench
+     - pass; release 2.0's RTL and the planted fault ``clear_wins`` fail the register runs, and release 2.0's RTL
+       fails ``errors_clear`` and ``ring_children`` of the patched cases, as they must
+   * - scan shift, reset check and cell shares of release 2.1
+     - pass: both lane chains and all six top chains; utilization 53.45%
+   * - flat timing of release 2.1
+     - ``func`` +52.9 ps setup at SS and +8.9 ps hold at FF, ``shift`` +150.7 ps and +8.9 ps
+   * - spare cells of release 2.1's lane
+     - pass: 13 used spares in clusters 13 and 18, 17 complete clusters left, their reach reported
+   * - masks
+     - only M2, V1, V2 and M3 differ, at the lane and the top; the comparison fails with M2 held frozen, as it must
+   * - the top's layout
+     - release 2.0's DEF, netlist and parasitics, byte for byte
+   * - sign-off of ``nlf_lane`` and ``nlf_top``
+     - SIGNOFF PASS, 29 passed each
+   * - sign-off of ``nlf_lane_eco2``
+     - SIGNOFF PASS: 29 passed, frozen, equivalence, goals, DRC, LVS and record among them
+   * - sign-off of ``nlf_top_eco2``
+     - SIGNOFF PASS: 30 passed, frozen, levels, goals, DRC, LVS and record among them
+   * - droop estimate
+     - lane 30.5% and top 69.2% of VDD from the decaps alone, as in release 2.0 (an estimate); it fails on its bad
+       inputs, as it must
+
+.. code-block:: text
+
+   OPEN throughput-fixed (signoff/pending)
+   PASS every frozen layer is equal
+   PASS every frozen layer is equal, and every cell places the same instances
+   the mask comparison fails when M2 is held frozen, as it must
+   SIGNOFF PASS nlf_lane: 29 passed; not applicable: lock, frozen, antenna, rebuilt, levels
+   SIGNOFF PASS nlf_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+   SIGNOFF PASS nlf_lane_eco2: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+   SIGNOFF PASS nlf_top_eco2: 30 passed; not applicable: lock, antenna, rebuilt, faults
+
+In the project's folder, on the same layouts, ``signoff run --release`` gave SIGNOFF PASS for both ECO
+configurations, with the lock and record checks passing:
+
+.. code-block:: text
+
+   SIGNOFF PASS nlf_lane_eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS nlf_top_eco2: 31 passed; not applicable: antenna, rebuilt, faults
+
+The lane's release run took 12 minutes and the top's 41, with ``-j 4``. The clean clone has no specification lock
+beside it, so its lock checks were not applicable there.
+
 Release 2.0
 -----------
 
