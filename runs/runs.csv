@@ -41,3 +41,4 @@ lane run 12,lane,"GDS, signal wires from M2, whole sign-off: SIGNOFF PASS, recor
 top route 21,top,"global route on lane run 12, stopped at its gate",+29.1 (global route),0.0,+9.0 (global route),1,,,:doc:`three_windows`
 top route 22,top,"GDS on lane run 12 at density 0.53, whole sign-off: SIGNOFF PASS, recorded",+48.7 (extracted),0.0,+8.8 (extracted),0,"0 (router), 0 (deck)",6252.0,:doc:`three_windows`
 lane ECO 2,lane,"metal-only change on lane run 12, GDS, whole sign-off: SIGNOFF PASS, recorded","+49.1, sign-off +52.6",0.0,"+8.9, sign-off +8.8",,"0 (spliced lane), 0 (deck)",3596.0,:doc:`eco2_lane`
+top with lane ECO 2,top,"top route 22's database unchanged with the lane of ECO 2, GDS, whole sign-off: SIGNOFF PASS, recorded",+48.7 (extracted),0.0,+8.8 (extracted),0,"0 (router), 0 (deck)",6252.0,:doc:`eco2_lane`
