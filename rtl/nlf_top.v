@@ -166,6 +166,7 @@ module nlf_top (
   wire         validity_kind;
   wire [5:0]   validity_sequence;
   wire         validity_ready;
+  wire         descriptor_hold;
   wire         descriptor_write;
   wire [7:0]   descriptor_tag;
   wire         framing_valid;
@@ -212,6 +213,7 @@ module nlf_top (
     .validity_kind(validity_kind),
     .validity_sequence(validity_sequence),
     .validity_ready(validity_ready),
+    .descriptor_hold(descriptor_hold),
     .descriptor_write(descriptor_write),
     .descriptor_tag(descriptor_tag),
     .framing_valid(framing_valid),
@@ -339,6 +341,8 @@ module nlf_top (
 
   nlf_descriptor_table u_descriptors (
     .clk(clk),
+    .rst_n(core_rst_n),
+    .write_hold(descriptor_hold),
     .write_valid(descriptor_write),
     .write_tag(descriptor_tag),
     .write_data(beat_data[63:0]),

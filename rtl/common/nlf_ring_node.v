@@ -49,6 +49,7 @@ module nlf_ring_node (
   reg        armed;
   reg        acknowledge;
   reg        waiting;
+  reg        withdrawn;
   reg        core_error;
   reg [15:0] core_data;
   wire       request_sync;
@@ -175,12 +176,15 @@ module nlf_ring_node (
     core_in_reset <= !rst_n;
   end
 
-  // a request seen high straight after a core reset may be one the core already served
+  // A request seen high straight after a core reset may be one the core already served. A request
+  // that falls while its access is served (a ring reset) is withdrawn: the access completes with no
+  // acknowledge, so its data never answers a later request.
   always @(posedge clk) begin
     if (!rst_n) begin
       armed <= 1'b0;
       acknowledge <= 1'b0;
       waiting <= 1'b0;
+      withdrawn <= 1'b0;
       reg_valid <= 1'b0;
     end else begin
       reg_valid <= 1'b0;
@@ -194,9 +198,13 @@ module nlf_ring_node (
         waiting <= 1'b1;
         reg_valid <= 1'b1;
       end
+      if (waiting && !request_sync) begin
+        withdrawn <= 1'b1;
+      end
       if (waiting && reg_done) begin
         waiting <= 1'b0;
-        acknowledge <= 1'b1;
+        withdrawn <= 1'b0;
+        acknowledge <= request_sync && !withdrawn;
       end
     end
   end

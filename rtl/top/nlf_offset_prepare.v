@@ -143,7 +143,10 @@ module nlf_offset_prepare (
   wire [23:0] early_quad2 = larger(early_pair[119:96], early_pair[143:120]);
   wire [23:0] early_quad3 = larger(early_pair[167:144], early_pair[191:168]);
   wire [23:0] early_maximum = larger(larger(early_quad0, early_quad1), larger(early_quad2, early_quad3));
-  wire [3:0]  early_count = early_user[2] ? early_user[6:3] - 4'd1 : 4'd15;
+  // the final offset of a last beat: count 0 reads as 1 and 17 to 31 as 16
+  wire [4:0]  early_user_count = early_user[7:3];
+  wire [3:0]  early_count = !early_user[2] || early_user_count[4] ? 4'd15 :
+                            early_user_count[3:0] == 4'd0 ? 4'd0 : early_user_count[3:0] - 4'd1;
   wire [31:0] early_final = early_data[32*early_count +: 32];
 
   always @(posedge clk) begin

@@ -28,6 +28,7 @@ module nlf_window_dealer (
   input  wire         validity_ready,
 
   // descriptor table
+  input  wire         descriptor_hold,
   output wire         descriptor_write,
   output wire [7:0]   descriptor_tag,
 
@@ -90,7 +91,7 @@ module nlf_window_dealer (
 
   always @* begin
     if (is_descriptor) begin
-      can_take = !split_busy && tag_room;
+      can_take = !split_busy && tag_room && !descriptor_hold;
     end else if (keep_offsets) begin
       can_take = !split_busy && lane_free;
     end else if (keep_validity) begin
@@ -127,7 +128,11 @@ module nlf_window_dealer (
   wire        split_load = take_offsets && split;
   wire [23:0] part_high = split ? low_split[23:0] : high;
   wire [14:0] base = first ? child_position - beat_first[14:0] : child_base;
-  wire [4:0]  count = last_offsets ? beat_user[7:3] - 5'd1 : 5'd15;
+  // index of the window's final offset: count 0 reads as 1 and 17 to 31 as 16
+  wire [4:0]  user_count = beat_user[7:3];
+  wire [3:0]  final_offset = !last_offsets || user_count[4] ? 4'd15 :
+                             user_count[3:0] == 4'd0 ? 4'd0 : user_count[3:0] - 4'd1;
+  wire [4:0]  count = {1'b0, final_offset};
   wire [4:0]  parents = first ? 5'd15 : 5'd16;
 
   wire [127:0] beat_header = {
