@@ -306,7 +306,7 @@ $(LANE)/9_route.odb: $(LANE)/8_groute.odb flow/lane_route.tcl $(lane_stage_commo
 	grep -c violation $(LANE)/reports/9_route_drc.rpt || true
 	cat $(LANE)/reports/9_route.txt
 
-$(LANE)/10_eco.odb: $(LANE)/9_route.odb flow/lane_eco.tcl $(lane_stage_common)
+$(LANE)/10_eco.odb: $(LANE)/9_route.odb flow/lane_eco.tcl flow/slew_swap.tcl $(lane_stage_common)
 	$(call layout,nlf_lane,lane_eco,10_eco,DB_IN=$< SPEF_IN=$(LANE)/9_route.spef $(lane_corners) CLOCK_TREE_BUILT=1)
 	cat $(LANE)/reports/10_eco.txt
 

@@ -9,6 +9,13 @@ set setup [gate_slack]
 set hold [tcl::mathfunc::min [worst_slack -min -scene ss] [worst_slack -min -scene ff]]
 puts [format "routed: setup %.1f ps without ring_lane_id, hold %.1f ps" $setup $hold]
 
+# Drivers near their slew limit on the routed wires take their LVT twin, as at the top. In lane run 13
+# the router's detour took a repair inverter's 130 um wire to an SRAM's write data pin from within the
+# limit at global route to 339 ps.
+source $::env(FLOW_DIR)/slew_swap.tcl
+set swapped [swap_slow_drivers]
+puts "drivers swapped for slew: $swapped"
+
 # one round of repair, rerouting only what it touched, with the decaps that removing the fill took out
 # placed again
 if {$setup < 0 || $hold < 0} {

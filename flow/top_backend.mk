@@ -48,7 +48,7 @@ $(TOP)/10_route.odb: $(TOP)/9_groute.odb flow/top_route.tcl $(top_stage_common)
 	grep -c '^violation type' $(TOP)/reports/10_route_drc.rpt || true
 
 # one round of timing repair on the extracted routed top, rerouting what it touched
-$(TOP)/11_eco.odb: $(TOP)/10_route.odb $(TOP)/10_route.spef flow/top_eco.tcl $(top_stage_common)
+$(TOP)/11_eco.odb: $(TOP)/10_route.odb $(TOP)/10_route.spef flow/top_eco.tcl flow/slew_swap.tcl $(top_stage_common)
 	$(call layout,nlf_top,top_eco,11_eco,DB_IN=$< SPEF_IN=$(TOP)/10_route.spef $(top_corners) CLOCK_TREE_BUILT=1)
 	grep -c '^violation type' $(TOP)/reports/11_eco_drc.rpt || true
 
