@@ -1,5 +1,7 @@
 #!/usr/bin/env python3
-"""Writes the testbench's case files into tests/cases/ from fixed seeds."""
+"""Writes the testbench's case files into tests/cases/ from fixed seeds. The runs of REVISED have a locked
+form in tests/cases/ that predates a later change of the specification, so their current form goes into
+tests/cases/revised/, where the bench looks first."""
 
 import argparse
 import random
@@ -10,16 +12,19 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 from nlf_model import (
-    KIND_CHILD_VALIDITY, KIND_OFFSETS, KIND_PARENT_VALIDITY, LANE_REGISTERS, LANES,
-    NlfModel, REG_CHUNKS, REG_CONTROL, REG_DESC_ADDR, REG_ERR_COUNT0, REG_ID, REG_LANE_CHILDREN_HI,
-    REG_LANE_CHILDREN_LO, REG_LANE_ERRORS, REG_LANE_ID, REG_LANE_SCRATCH, REG_LANE_STATUS,
-    REG_LANE_WINDOWS, REG_SCRATCH, REG_STATUS, REG_WINDOWS, TOP_REGISTERS, TOP_WRITABLE,
-    descriptor_beat, offset_beat, validity_beat,
+    ERR_FRAMING, KIND_CHILD_VALIDITY, KIND_OFFSETS, KIND_PARENT_VALIDITY, LANE_REGISTERS, LANES, MASK32,
+    NlfModel, OFFSETS_PER_BEAT, REG_CHUNKS, REG_CONTROL, REG_DESC_ADDR, REG_DESC_BASE_LO, REG_DESC_LENGTH_LO,
+    REG_ERR_COUNT0, REG_ERR_FIRST, REG_ERR_INDEX_HI, REG_ERR_INDEX_LO, REG_ERR_LEVEL, REG_ID,
+    REG_LANE_CHILDREN_HI, REG_LANE_CHILDREN_LO, REG_LANE_ERRORS, REG_LANE_ID, REG_LANE_SCRATCH,
+    REG_LANE_STATUS, REG_LANE_WINDOWS, REG_SCRATCH, REG_STATUS, REG_WINDOWS, TAGS, TOP_REGISTERS,
+    TOP_WRITABLE, descriptor_beat, offset_beat, validity_beat,
 )
 from nlf_stream import ChunkSpec, chunk_beats, offsets_from_lengths, random_bits, random_spec
 
 COMMAND = "python3 model/gen_cases.py"
 CASES = Path(__file__).resolve().parent.parent / "tests" / "cases"
+# runs whose locked case files answer LANE_ID and LANE_ERRORS writes as the releases before 2.1 did
+REVISED = ("resets", "ring", "ring_children")
 
 OP_READ, OP_WRITE, OP_RESPONSE, OP_ERROR = range(4)
 RING_START_ONLY = 1
@@ -127,6 +132,17 @@ class Case:
             self.ring(OP_WRITE, node, address, data, OP_RESPONSE, data)
         else:
             self.ring(OP_WRITE, node, address, data, OP_ERROR, 0)
+
+    def lane_write(self, lane, address, data):
+        """A write to a lane register, answered with the data written where the lane takes it."""
+        allowed = self.model.lane_write(address)
+        self.write(lane + 1, address, data, allowed)
+        if allowed:
+            self.model.lane_store(lane, address, data)
+
+    def lane_errors_read(self, lanes=range(LANES)):
+        for lane in lanes:
+            self.read(lane + 1, REG_LANE_ERRORS, self.model.lane_register(lane, REG_LANE_ERRORS))
 
     def wait_ring(self):
         self.emit("Y")
@@ -592,7 +608,8 @@ def resets(case):
     case.write(0, REG_SCRATCH, 0x5A3C)
     case.write(3, REG_LANE_SCRATCH, 0x0FF1)
     traffic()
-    case.ring(OP_READ, 2, REG_LANE_ID, expect=0x4C01, flags=RING_START_ONLY | RING_DROPPED)
+    case.ring(OP_READ, 2, REG_LANE_ID, expect=case.model.lane_register(1, REG_LANE_ID),
+              flags=RING_START_ONLY | RING_DROPPED)
     case.delay(35)
     case.reset(ring=4)
     case.read(0, REG_SCRATCH, 0x5A3C)
@@ -663,10 +680,10 @@ def ring(case, finish=True):
 
     for lane in range(LANES):
         node = lane + 1
-        case.read(node, REG_LANE_ID, 0x4C00 | lane)
+        case.read(node, REG_LANE_ID, model.lane_register(lane, REG_LANE_ID))
         for address in range(LANE_REGISTERS):
-            if not model.lane_write(address):
-                case.write(node, address, 0xFFFF, allowed=False)
+            if address != REG_LANE_SCRATCH:
+                case.lane_write(lane, address, 0xFFFF)
         for value in (0xFFFF, 0x0000, 0x1111 * (lane + 1)):
             case.write(node, REG_LANE_SCRATCH, value)
             case.read(node, REG_LANE_SCRATCH, value)
@@ -1144,6 +1161,293 @@ RUNS["beats_pairs"] = (25, lambda case, scale: beats_pairs(case))
 RUNS["tiles_parent"] = (26, lambda case, scale: tiles_parent(case))
 
 
+# LANE_ERRORS clear, from ECO 2 (release 2.1)
+
+LANE_FAULTS = ([-1, 2, 4], [0, 5, 3, 8], [0, 3, 12], [-1, 5, 3, 12])
+
+
+def lane_faults(case, counts):
+    """Gives each lane its count of faulty windows, one a chunk and in random lane order, with clean chunks and
+    one framing event between them."""
+    rng = case.rng
+    model = case.model
+    before = list(model.lane_errors)
+    lanes = [lane for lane, count in enumerate(counts) for _ in range(count)]
+    rng.shuffle(lanes)
+    for number, lane in enumerate(lanes):
+        if rng.random() < 0.5:
+            case.random_chunk(rng.randrange(10, 60), uniform(rng, 0, 6))
+        if number == len(lanes) // 2:
+            case.send([offset_beat([number] * 16, False)])
+        fill_to_lane(case, lane)
+        offsets = rng.choice(LANE_FAULTS)
+        case.chunk(ChunkSpec(10, case.next_base, 9, offsets))
+        case.next_base += len(offsets) - 1
+    assert [count - first for count, first in zip(model.lane_errors, before)] == list(counts)
+
+
+def errors_clear(case):
+    rng = case.rng
+    start_up(case)
+    case.consumer(CONSUMER_READY)
+    clean = lambda: case.random_chunk(rng.randrange(40, 200), uniform(rng, 0, 6))
+
+    lane_faults(case, [3, 5, 2, 4])
+    case.drain()
+    case.check_registers()
+
+    # Every output is held while clean chunks are dealt, so each lane is busy at its clear, and the hold is
+    # released after the new faults. Those are sent once the clears have been answered and count after them.
+    for lane in range(LANES):
+        case.stall(lane, 20000)
+    for _ in range(6):
+        clean()
+    case.delay(200)
+    case.read(0, REG_STATUS, 0, 0x1)
+    for lane, value in zip((2, 0, 3, 1), (0x0001, 0xFFFF, 0x8001, 0x0001)):
+        case.read(lane + 1, REG_LANE_STATUS, 1, 0x1)
+        case.lane_write(lane, REG_LANE_ERRORS, 0xFFFE)
+        case.lane_errors_read([lane])
+        case.lane_write(lane, REG_LANE_ERRORS, value)
+        case.lane_errors_read()
+    lane_faults(case, [2, 1, 4, 3])
+    for lane in range(LANES):
+        case.stall(lane, 0)
+    case.drain()
+    case.check_registers()
+
+    # Clears while the outputs take beats at random. A lane's faults follow its clear, and its count is read
+    # again only after the drain, since those windows may still be in flight at the next reads.
+    case.consumer(CONSUMER_RANDOM, 60)
+    for _ in range(8):
+        clean()
+    for lane, value in zip((1, 3, 0, 2), (0x5554, 0x0000, 0xAAAA, 0xFFFE)):
+        case.lane_write(lane, REG_LANE_ERRORS, value)
+        case.lane_errors_read([lane])
+        case.lane_write(lane, REG_LANE_ERRORS, 0x0001)
+        case.lane_errors_read([lane])
+        case.lane_write(lane, REG_LANE_ERRORS, 0x0001)
+        case.lane_errors_read([lane])
+        counts = [0] * LANES
+        counts[lane] = lane + 1
+        clean()
+        lane_faults(case, counts)
+        clean()
+    case.drain()
+    case.consumer(CONSUMER_READY)
+    case.check_registers()
+
+    # CONTROL clears the top's counts but not LANE_ERRORS
+    case.clear_errors()
+    case.check_registers()
+    case.end()
+
+
+RUNS["errors_clear"] = (27, lambda case, scale: errors_clear(case))
+
+
+# count field of a last offset beat
+
+def forced_count(beats, count, unused=()):
+    """The chunk's beats with the count field of its last offset beat set to count, which must read as the
+    number of offsets that the beat carries, and the given values in the offsets after them."""
+    position = max(position for position, beat in enumerate(beats) if beat.kind == KIND_OFFSETS)
+    beat = beats[position]
+    valid = beat.user >> 3
+    assert min(max(count, 1), OFFSETS_PER_BEAT) == valid
+    assert valid + len(unused) <= OFFSETS_PER_BEAT
+    data = beat.data
+    for slot, value in enumerate(unused, start=valid):
+        data |= (value & MASK32) << (32 * slot)
+    return beats[:position] + [replace(beat, user=beat.user & 7 | count << 3, data=data)] + beats[position + 1:]
+
+
+def counted_chunk(case, spec, count, unused=()):
+    """Sends the chunk with its last count field forced and waits for its windows to leave, then sends a
+    chunk of valid offsets to the lane of its last window."""
+    rng = case.rng
+    case.send(forced_count(chunk_beats(spec), count, unused))
+    case.drain()
+    fill_to_lane(case, (case.model.windows - 1) % LANES)
+    case.random_chunk(rng.randrange(1, 15), uniform(rng, 0, 6))
+
+
+def offset_count(case):
+    rng = case.rng
+    model = case.model
+    start_up(case)
+    case.consumer(CONSUMER_READY)
+    noise = lambda slots: [rng.getrandbits(32) for _ in range(slots)]
+
+    def settle_and_clear():
+        case.drain()
+        case.check_registers()
+        case.clear_errors()
+
+    # count 0 in a chunk without parents, as the first beats after the resets
+    counted_chunk(case, ChunkSpec(10, 16, 5, [7]), 0)
+    case.drain()
+    case.read(1, REG_LANE_STATUS, 0, 0xFF01)
+    case.read(0, REG_WINDOWS, model.top_register(REG_WINDOWS))
+    case.check_registers()
+
+    # count 20 on a first beat: 15 parents of one child each
+    counted_chunk(case, ChunkSpec(15, 17, 5, list(range(16))), 20)
+    case.drain()
+    case.check_registers()
+
+    # counts 0, 1 and 17 to 31 on a first beat, and every count on a second beat, with noise in the
+    # unused offsets
+    for count in (0, 1) + tuple(range(17, 32)):
+        valid = min(max(count, 1), OFFSETS_PER_BEAT)
+        spec = random_spec(rng, valid - 1, uniform(rng, 0, 4), start=rng.randrange(0, 50),
+                           base_parent=case.next_base, spare=rng.randrange(0, 10))
+        case.next_base += spec.parents
+        counted_chunk(case, spec, count, noise(OFFSETS_PER_BEAT - valid))
+    for count in range(32):
+        valid = min(max(count, 1), OFFSETS_PER_BEAT)
+        spec = random_spec(rng, 15 + valid, uniform(rng, 0, 4), start=rng.randrange(0, 50),
+                           base_parent=case.next_base, spare=rng.randrange(0, 10))
+        case.next_base += spec.parents
+        counted_chunk(case, spec, count, noise(OFFSETS_PER_BEAT - valid))
+    case.drain()
+    case.check_registers()
+
+    # beyond_length takes offset 15 as the final offset for counts 17 to 31
+    beyond_count = REG_ERR_COUNT0 + 2
+    counted_chunk(case, ChunkSpec(15, 0x3000, 9, list(range(15)) + [18]), 17)
+    case.read(0, beyond_count, model.top_register(beyond_count))
+    beyond = list(range(0, 62, 2)) + [67]
+    for count in (16, 20, 31):
+        counted_chunk(case, ChunkSpec(64, 0x3100 + count, 9, beyond), count)
+        case.read(0, beyond_count, model.top_register(beyond_count))
+    settle_and_clear()
+
+    # and offset 0 for count 0, on a second beat
+    counted_chunk(case, ChunkSpec(20, 0x3200, 9, list(range(16)) + [24]), 0, [3] * 15)
+    case.read(0, beyond_count, model.top_register(beyond_count))
+    counted_chunk(case, ChunkSpec(20, 0x3300, 9, list(range(16)) + [24]), 1, [3] * 15)
+    settle_and_clear()
+    counted_chunk(case, ChunkSpec(20, 0x3400, 9, list(range(16)) + [18]), 0, [18] * 14 + [0x7FFFFFFF])
+    case.read(0, beyond_count, 0)
+    counted_chunk(case, ChunkSpec(20, 0x3500, 9, list(range(16)) + [20]), 0, [21] * 15)
+    case.drain()
+    assert not model.events_since_clear
+    case.check_registers()
+    case.end()
+
+
+RUNS["offset_count"] = (28, lambda case, scale: offset_count(case))
+
+
+# descriptor table readers during a run of descriptors
+
+def run_beats(first, count):
+    """Descriptors that each carry s_axis_tlast, so that each is a chunk and a framing event of its own.
+    Descriptor i of the run has child length i, base parent 0x10000 + i and level 13i + 1."""
+    return [descriptor_beat(number, 0x10000 + number, 13 * number + 1, last=True)
+            for number in range(first, first + count)]
+
+
+def lead_chunk(case):
+    """A chunk of valid offsets with tag 0, after which the error counts and record are cleared."""
+    case.chunk(ChunkSpec(6, 0x7000, 0x52, [0, 1, 3, 6]))
+    assert case.model.descriptors[0] == (6, 0x7000, 0x52)
+    case.clear_errors()
+
+
+def descriptor_run(case):
+    model = case.model
+    start_up(case)
+    case.consumer(CONSUMER_READY)
+
+    # A ring read of the table 40 cycles into a run of 600 descriptors. Descriptor 4 of the run is the
+    # one in tag 5 until descriptor 260 replaces it, long after the read's deadline.
+    lead_chunk(case)
+    case.write(0, REG_DESC_ADDR, 5)
+    case.send(run_beats(0, 100))
+    assert model.descriptors[5] == (4, 0x10004, 53)
+    base = model.descriptor_registers(5)[REG_DESC_BASE_LO]
+    case.send(run_beats(100, 500))
+    case.delay(40)
+    case.read(0, REG_DESC_BASE_LO, base)
+    case.drain()
+    case.check_registers()
+    case.check_descriptor(5)
+
+    # The first framing event of a run of 300 carries tag 0, the last tag given before it. Its level is
+    # the lead chunk's, which descriptor 255 of the run replaces in the table.
+    case.reset(core=50)
+    lead_chunk(case)
+    tag = (model.chunks - 1) % TAGS
+    level = model.descriptors[tag][2]
+    case.send(run_beats(0, 300))
+    assert tag == 0 and model.descriptors[tag] == (255, 0x10000 + 255, (13 * 255 + 1) & 0xFF)
+    case.drain()
+    case.read(0, REG_ERR_FIRST, tag << 8 | 0x10 | ERR_FRAMING)
+    case.read(0, REG_ERR_INDEX_LO, 0)
+    case.read(0, REG_ERR_INDEX_HI, 0)
+    case.read(0, REG_ERR_LEVEL, 0x100 | level)
+    case.check_registers()
+    case.check_descriptor(tag)
+    case.end()
+
+
+RUNS["descriptor_run"] = (29, lambda case, scale: descriptor_run(case))
+
+
+# ring reset while node 0 serves a read
+
+def ring_reset_access(case):
+    model = case.model
+    rng = case.rng
+    start_up(case)
+    case.consumer(CONSUMER_READY)
+
+    # A read of the table 40 cycles into a run of 350 descriptors, dropped by a ring reset. The write
+    # then starts at ring edge 5 after the reset, the first allowed.
+    lead_chunk(case)
+    case.write(0, REG_DESC_ADDR, 5)
+    case.send(run_beats(0, 100))
+    length = model.descriptor_registers(5)[REG_DESC_LENGTH_LO]
+    case.send(run_beats(100, 250))
+    case.delay(40)
+    case.ring(OP_READ, 0, REG_DESC_LENGTH_LO, expect=length, flags=RING_START_ONLY | RING_DROPPED)
+
+    # The write to DESC_ADDR ended on a ring edge and the delay of 40 core cycles ends 0.8 ns before
+    # another, which sends the read's header. ring_rst_n then falls at the fifth ring edge after the
+    # header, as the reset waits for the first ring edge after a delay of 41 to 50.
+    case.delay(45)
+    case.reset(ring=4)
+    case.write(0, REG_SCRATCH, 0xDB67)
+    case.read(0, REG_SCRATCH, 0xDB67)
+    case.drain()
+    case.check_registers()
+
+    # A ring reset at each ring edge from the read's header to past its response, during runs of equal
+    # descriptors, so that the read's value does not depend on the cycle in which the core takes it.
+    # Each read starts on the ring edge that ends the access before it, so a delay of 10k + 5 core
+    # cycles puts ring_rst_n low k ring edges after the header.
+    same = descriptor_beat(0x0321, 0xC0FFEE, 0x3C, last=True)
+    case.send([same] * TAGS)
+    case.drain()
+    case.read(0, REG_STATUS, model.status(), 0x7)
+    for edge in range(14):
+        value = rng.getrandbits(16)
+        case.send([same] * 150)
+        case.ring(OP_READ, 0, REG_DESC_LENGTH_LO, expect=0x0321, flags=RING_START_ONLY | RING_DROPPED)
+        case.delay(10 * edge + 5)
+        case.reset(ring=4)
+        case.write(0, REG_SCRATCH, value)
+        case.read(0, REG_SCRATCH, value)
+    case.drain()
+    case.check_registers()
+    case.end()
+
+
+RUNS["ring_reset_access"] = (30, lambda case, scale: ring_reset_access(case))
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--out", type=Path, default=CASES)
@@ -1151,13 +1455,14 @@ def main():
     parser.add_argument("names", nargs="*", help="runs to write (default: all)")
     args = parser.parse_args()
 
-    args.out.mkdir(parents=True, exist_ok=True)
     for name in args.names or RUNS:
         seed, build = RUNS[name]
         case = Case(name, seed)
         build(case, args.scale)
-        path = case.save(args.out)
-        print(f"{path.name}: {len(case.lines)} lines, {path.stat().st_size} bytes, "
+        folder = args.out / "revised" if name in REVISED else args.out
+        folder.mkdir(parents=True, exist_ok=True)
+        path = case.save(folder)
+        print(f"{path.relative_to(args.out)}: {len(case.lines)} lines, {path.stat().st_size} bytes, "
               f"{case.model.windows} windows after the last reset")
 
 

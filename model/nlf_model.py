@@ -51,7 +51,9 @@ REG_LANE_CHILDREN_HI = 0x04
 REG_LANE_ERRORS = 0x05
 REG_LANE_SCRATCH = 0x06
 LANE_REGISTERS = 0x07
-LANE_WRITABLE = (REG_LANE_SCRATCH,)
+LANE_WRITABLE = (REG_LANE_ERRORS, REG_LANE_SCRATCH)
+LANE_ID_BASE = 0x4C00
+METAL_REVISION = 1
 
 
 class UndefinedStream(Exception):
@@ -270,9 +272,8 @@ class NlfModel:
         chunk = self.open
         last_offsets = bool(beat.user >> 2 & 1)
         if last_offsets:
-            count = beat.user >> 3 & 31
-            if not 1 <= count <= OFFSETS_PER_BEAT:
-                raise UndefinedStream("offset count outside 1 to 16")
+            # offset 0 is always valid and offset k when k is less than the count: 0 reads as 1, 17 to 31 as 16
+            count = min(max(beat.user >> 3 & 31, 1), OFFSETS_PER_BEAT)
         else:
             count = OFFSETS_PER_BEAT
         offsets = beat_offsets(beat)[:count]
@@ -388,7 +389,7 @@ class NlfModel:
         register, which LANE_CHILDREN_HI returns."""
         children = self.lane_children[lane] & MASK32
         values = {
-            REG_LANE_ID: 0x4C00 | lane,
+            REG_LANE_ID: LANE_ID_BASE | METAL_REVISION << 4 | lane,
             REG_LANE_STATUS: 0,
             REG_LANE_WINDOWS: self.lane_windows[lane] & 0xFFFF,
             REG_LANE_CHILDREN_LO: children & 0xFFFF,
@@ -400,9 +401,17 @@ class NlfModel:
         return values[address]
 
     def lane_write(self, address):
-        """Whether a lane takes a write to the register. A write to any other gets an error response and loads
-        nothing, the hold register included."""
+        """Whether a lane takes a write to the register, which it answers with the data written. A write to any
+        other gets an error response and loads nothing, the hold register included."""
         return address in LANE_WRITABLE
+
+    def lane_store(self, lane, address, data):
+        """A write that the lane takes. A LANE_ERRORS write with bit 0 set clears the lane's error count, and one
+        with bit 0 clear changes nothing. Events later in the stream count from 0 again."""
+        if not self.lane_write(address):
+            raise ValueError(f"lane register {address:#x} is not writable")
+        if address == REG_LANE_ERRORS and data & 1:
+            self.lane_errors[lane] = 0
 
     def descriptor_registers(self, tag):
         length, base, level = self.descriptors[tag]

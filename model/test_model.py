@@ -260,6 +260,105 @@ class ChildCountHold(unittest.TestCase):
         self.assertEqual(model.lane_register(2, high), 1)
 
 
+class LaneErrorsClear(unittest.TestCase):
+    """A LANE_ERRORS write with bit 0 set clears that lane's count, and LANE_ID carries metal revision 1."""
+
+    def feed_faults(self, model, chunks):
+        for number in range(chunks):
+            for beat in chunk_beats(ChunkSpec(6, 50 + number, 0, [-5, 3, 6])):
+                model.feed(beat)
+        model.settle()
+
+    def test_clear_with_bit_0(self):
+        errors = nlf_model.REG_LANE_ERRORS
+        model = NlfModel()
+        self.feed_faults(model, 6)
+        self.assertEqual(model.lane_errors, [2, 2, 1, 1])
+        self.assertEqual([model.lane_register(lane, nlf_model.REG_LANE_ID) for lane in range(4)],
+                         [0x4C10, 0x4C11, 0x4C12, 0x4C13])
+
+        writable = [address for address in range(nlf_model.LANE_REGISTERS) if model.lane_write(address)]
+        self.assertEqual(writable, [errors, nlf_model.REG_LANE_SCRATCH])
+        with self.assertRaises(ValueError):
+            model.lane_store(0, nlf_model.REG_LANE_WINDOWS, 1)
+
+        # bit 0 clear leaves the count, bit 0 set clears the lane's own count alone
+        for value in (0x0000, 0xFFFE, 0x5554):
+            model.lane_store(1, errors, value)
+        self.assertEqual(model.lane_errors, [2, 2, 1, 1])
+        model.lane_store(1, errors, 0x8001)
+        self.assertEqual([model.lane_register(lane, errors) for lane in range(4)], [2, 0, 1, 1])
+        self.assertEqual(model.top_register(nlf_model.REG_ERR_COUNT0), 6)
+
+        # later events count from 0, and a clear of a count of 0 leaves 0
+        self.feed_faults(model, 4)
+        self.assertEqual(model.lane_errors, [3, 1, 2, 2])
+        model.lane_store(2, errors, 0xFFFF)
+        model.lane_store(2, errors, 0x0001)
+        self.assertEqual(model.lane_register(2, errors), 0)
+        self.assertEqual(model.top_register(nlf_model.REG_ERR_COUNT0), 10)
+
+
+def with_count(beats, count, unused=()):
+    """The beats with the count field of the last offset beat forced, and values in its unused offsets."""
+    position = max(position for position, beat in enumerate(beats) if beat.kind == nlf_model.KIND_OFFSETS)
+    beat = beats[position]
+    data = beat.data
+    for slot, value in enumerate(unused, start=beat.user >> 3):
+        data |= (value & 0xFFFFFFFF) << (32 * slot)
+    return beats[:position] + [replace(beat, user=beat.user & 7 | count << 3, data=data)] + beats[position + 1:]
+
+
+class LastOffsetCount(unittest.TestCase):
+    """Offset 0 of a last offset beat is always valid and offset k when k is below the count, so count 0
+    reads as 1 and counts 17 to 31 as 16."""
+
+    def test_count_zero_without_parents(self):
+        beats = with_count(chunk_beats(ChunkSpec(10, 16, 5, [7])), 0)
+        self.assertEqual(kinds(beats), "DO")
+        self.assertEqual(beats[1].user, 1 | 4)
+        model = run_stream(beats)
+        self.assertEqual(slots_of(model, 0), [(0, 0, 0, 1)])
+        self.assertEqual((model.windows, model.chunks, model.events), (1, 1, []))
+
+        noisy = run_stream(with_count(chunk_beats(ChunkSpec(10, 16, 5, [7])), 0, [1, 0x7FFFFFFF] + [-3] * 13))
+        self.assertEqual(noisy.lane_streams, model.lane_streams)
+        self.assertEqual(noisy.events, [])
+
+    def test_count_zero_final_offset(self):
+        beyond = ChunkSpec(20, 0x3200, 9, list(range(16)) + [24])
+        for count in (0, 1):
+            model = run_stream(with_count(chunk_beats(beyond), count, [3] * 15))
+            self.assertEqual(len(model.events), 1)
+            event = model.events[0]
+            self.assertEqual((event.mask, event.index, event.lane), (4, 0x3200 + 15, 1))
+            self.assertEqual(slots_of(model, 1), end_window(children(0x3200 + 15, 5)))
+
+        # offset 15 beyond the length is unused under count 0
+        inside = ChunkSpec(20, 0x3400, 9, list(range(16)) + [18])
+        model = run_stream(with_count(chunk_beats(inside), 0, [18] * 14 + [0x7FFFFFFF]))
+        self.assertEqual(model.events, [])
+        self.assertEqual(slots_of(model, 1), end_window(children(0x3400 + 15, 3)))
+
+    def test_counts_above_16(self):
+        spec = ChunkSpec(15, 17, 5, list(range(16)))
+        expected = [(17 + parent, 1, 1, 0) for parent in range(14)] + [(31, 1, 1, 1)]
+        beyond = ChunkSpec(64, 0x3100, 9, list(range(0, 62, 2)) + [67])
+        for count in range(16, 32):
+            beats = with_count(chunk_beats(spec), count)
+            self.assertEqual(kinds(beats), "DPOC")
+            model = run_stream(beats)
+            self.assertEqual(slots_of(model, 0), expected)
+            self.assertEqual(model.events, [])
+
+            model = run_stream(with_count(chunk_beats(beyond), count))
+            self.assertEqual(model.windows, 2)
+            self.assertEqual(len(model.events), 1)
+            event = model.events[0]
+            self.assertEqual((event.mask, event.index, event.lane), (4, 0x3100 + 30, 1))
+            self.assertEqual(slots_of(model, 1)[-3:], end_window(children(0x3100 + 30, 3)))
+
+
 def merge_in_rotation(model):
     """Takes windows from the lanes in rotation, as the consumer does, and returns the child slots."""
     positions = [0] * 4
@@ -303,14 +402,17 @@ class RotationAgainstDirectFlattening(unittest.TestCase):
 
 
 class NegativeControl(unittest.TestCase):
-    """The hand-worked cases must notice a model that splits at the wrong size, skips the clamp or reads
-    LANE_CHILDREN_HI from the live count."""
+    """The hand-worked cases must notice a model that splits at the wrong size, skips the clamp, reads
+    LANE_CHILDREN_HI from the live count, clears LANE_ERRORS whatever bit 0 holds or reads only the low four
+    bits of a last offset beat's count."""
 
     def run_hand_cases(self):
         result = unittest.TestResult()
         unittest.defaultTestLoader.loadTestsFromTestCase(HandWorked).run(result)
         unittest.defaultTestLoader.loadTestsFromTestCase(RotationAgainstDirectFlattening).run(result)
         unittest.defaultTestLoader.loadTestsFromTestCase(ChildCountHold).run(result)
+        unittest.defaultTestLoader.loadTestsFromTestCase(LaneErrorsClear).run(result)
+        unittest.defaultTestLoader.loadTestsFromTestCase(LastOffsetCount).run(result)
         return len(result.failures) + len(result.errors)
 
     def test_wrong_split_size_is_caught(self):
@@ -343,6 +445,33 @@ class NegativeControl(unittest.TestCase):
             self.assertGreater(self.run_hand_cases(), 0)
         finally:
             NlfModel.lane_register = saved
+
+    def test_clear_on_any_write_is_caught(self):
+        saved = NlfModel.lane_store
+
+        def any_write(model, lane, address, data):
+            saved(model, lane, address, data | 1)
+
+        NlfModel.lane_store = any_write
+        try:
+            self.assertGreater(self.run_hand_cases(), 0)
+        finally:
+            NlfModel.lane_store = saved
+
+    def test_four_bit_count_is_caught(self):
+        saved = NlfModel.feed
+
+        def four_bits(model, beat):
+            if beat.kind == nlf_model.KIND_OFFSETS and beat.user >> 2 & 1:
+                count = beat.user >> 3 & 15 or 16
+                beat = replace(beat, user=beat.user & 7 | count << 3)
+            return saved(model, beat)
+
+        NlfModel.feed = four_bits
+        try:
+            self.assertGreater(self.run_hand_cases(), 0)
+        finally:
+            NlfModel.feed = saved
 
     def test_correct_model_passes(self):
         self.assertEqual(self.run_hand_cases(), 0)
