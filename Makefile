@@ -8,23 +8,31 @@ LEVELS = nlf_lane nlf_top
 
 all: lane-place top-place
 
+# The bench as the sign-off runs it: the locked tb/nlf_tb.sv with tb/revised_cases.patch, so that a run takes
+# tests/cases/revised/NAME.txt where the generator wrote one (cases whose locked form predates a change of
+# the specification).
+BENCH_TB = $(BUILD)/bench/nlf_tb.sv
+$(BENCH_TB): tb/nlf_tb.sv tb/revised_cases.patch
+	@mkdir -p $(dir $@)
+	@patch -s -o - tb/nlf_tb.sv tb/revised_cases.patch > $@ || { rm -f $@; echo "FAIL tb/revised_cases.patch"; exit 1; }
+bench-tb: $(BENCH_TB)
+
 include tools/tools.mk
 include flow/flow.mk
 include tools/checks.mk
 include flow/checks.mk
 include tools/sim.mk
 include flow/beats.mk
-include flow/eco2_regs.mk
+include flow/lane_regs.mk
+include flow/cases.mk
 -include flow/top_backend.mk
-include flow/eco2.mk
 include flow/handoff.mk
 include flow/spares.mk
 include flow/decaps.mk
-include flow/eco2_bench.mk
 
 # the test command that CI runs
-test ci: model-test signoff-bench idle-counts idle-bad beat-shapes beat-shapes-bad beat-follow-bad eco2-regs eco2-regs-bad \
-  eco2-cases eco2-bench-release20 ci-flow
+test ci: model-test cases-check cases-check-bad signoff-bench idle-counts idle-bad beat-shapes beat-shapes-bad \
+  beat-follow-bad lane-regs lane-regs-bad bench-release21 ci-flow
 
 # reference model self-test and the committed cases
 model-test:
@@ -33,29 +41,25 @@ model-test:
 cases:
 	python3 model/gen_cases.py
 
-# sign-off's function checks at each level, with the lane's planted faults, and those of release 2.1's
-# configurations on the patched copy
-ECO2_CONFIGS = nlf_lane_eco2 nlf_top_eco2
-signoff-bench: eco2-src
-	@for level in $(LEVELS) $(ECO2_CONFIGS); do \
+# sign-off's function checks at each level, with the lane's planted faults
+signoff-bench: $(BENCH_TB)
+	@for level in $(LEVELS); do \
 	  $(SIGNOFF) run signoff/$$level.toml --only lock,design,bench,coverage,mutants,faults || exit 1; \
 	done
 
-# Release 2.0 from its RTL to GDS, release 2.1's change in metal only on its lane and the hand-off views of
-# both, the own checks on the final layouts (scan shift through every chain, cell shares, four-state reset
-# check, flat timing of both levels with the clock figures, throughput at fixed chunk lengths, idle slots by
-# cause, spare cells, the change's register runs, cases and masks, each with its bad input), then the whole
-# sign-off of each configuration, lane first, and the droop estimate from the sign-off's power. Every step
-# runs, and the target fails at the end if any of them failed. A check whose figures were measured and missed
-# counts as open, not failed, while its key (the target's name with underscores) stands in signoff/pending.
+# Both levels from RTL to GDS and their hand-off views, the own checks on the final layouts (scan shift through
+# every chain, cell shares, four-state reset check, flat timing of both levels with the clock figures, throughput
+# at fixed chunk lengths, idle slots by cause, spare cells, the lane register runs, the cases and the runs that
+# release 2.1's RTL must fail, each with its bad input), then the whole sign-off of each level, lane first, and the
+# droop estimate from the sign-off's power. Every step runs, and the target fails at the end if any of them failed.
+# A check whose figures were measured and missed counts as open, not failed, while its key (the target's name with
+# underscores) stands in signoff/pending.
 SIGNOFF_JOBS ?= 4
-signoff_steps = lane-gds lane-final-views top-final top-gds top-views \
-  eco2-lane eco2-lane-gds eco2-lane-views eco2-top eco2-top-gds eco2-top-views eco2-paths eco2-cones handoff
+signoff_steps = lane-gds lane-final-views top-final top-gds top-views handoff
 signoff_checks = checks checks-bad flat-timing flat-timing-bad clock-figures-bad clock-pins-bad tap-spread-bad \
   throughput-fixed throughput-fixed-bad idle-counts idle-bad beat-shapes beat-shapes-bad beat-follow-bad spares spares-bad \
-  spares-used eco2-regs eco2-regs-bad eco2-cases eco2-bench eco2-bench-release20 eco2-scan-shift eco2-cell-shares \
-  eco2-reset-xcheck eco2-flat-timing eco2-spares eco2-masks eco2-masks-bad eco2-top-same eco2-top-same-bad
-signoff_configs = $(LEVELS) $(ECO2_CONFIGS)
+  spares-used lane-regs lane-regs-bad cases-check cases-check-bad bench-release21
+signoff_configs = $(LEVELS)
 signoff:
 	@status=0; \
 	for step in $(signoff_steps); do \

@@ -62,7 +62,7 @@
   "bench": {
     "top": "nlf_tb",
     "files": [
-      "tb/nlf_tb.sv"
+      "build/bench/nlf_tb.sv"
     ],
     "inc": [],
     "data": [

@@ -5,7 +5,7 @@ CHECK_THREADS ?= 2
 # beats by how their slots fall on windows. Each run must show every shape that it was written for, and
 # no beat after three window ends may be late.
 beat_runs = beats_three_ends beats_start_empty beats_short beats_held beats_follow
-beat_bench = tb/nlf_tb.sv tb/nlf_beat_shapes.sv
+beat_bench = $(BENCH_TB) tb/nlf_beat_shapes.sv
 beat_required = beats_three_ends:three_ends beats_start_empty:two_ends_start beats_start_empty:empty_middle \
   beats_start_empty:two_empty beats_short:three_ends beats_held:three_ends beats_held:held_three_ends \
   beats_follow:three_ends beats_follow:three_end_follows

@@ -127,7 +127,7 @@ throughput-fixed-bad:
 # beats with two and three window ends and the drain that the span leaves out. The runs of design.json follow,
 # for the monitor's own checks under held outputs, resets and empty windows.
 idle_runs = workload long $(fixed_runs)
-idle_bench = tb/nlf_tb.sv tb/nlf_idle_monitor.sv
+idle_bench = $(BENCH_TB) tb/nlf_idle_monitor.sv
 idle_summary = grep -h -E '^(FIGURE (long_)?indices_per_kcycle|IDLE total|IDLE two_ends total|IDLE drain total)'
 .PHONY: idle-counts idle-release10 idle-bad measure-cases
 idle-counts:

@@ -4,7 +4,6 @@ HANDOFF_MODES = func shift
 
 # the lanes' final reports are written with their final DEFs
 $(LANE)/reports/final.txt: $(LANE)/final.def
-$(LANE_ECO2)/reports/final.txt: $(LANE_ECO2)/final.def
 
 # level, its build folder and the folder of its timing views
 handoff_files = $(2)/final.odb $(2)/final.gds $(2)/final.v $(2)/final.spef $(2)/reports/final.txt \
@@ -56,13 +55,6 @@ cd $(1) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SU
 @echo "hand-off in $(1):"; cd $(1) && find . -type f | sort
 endef
 
-# Release 2.1 is the hand-off; release 2.0, whose lane it changes in metal only, stays beside it.
-HANDOFF_20 = $(BUILD)/handoff-2.0
-
-.PHONY: handoff handoff-2.0
-handoff: handoff-2.0 $(call handoff_files,nlf_lane,$(LANE_ECO2),$(LANE_ECO2)/final_views) \
-  $(call handoff_files,nlf_top,$(TOP_ECO2),$(TOP_ECO2)/views)
-	$(call handoff_release,$(HANDOFF),$(LANE_ECO2),$(LANE_ECO2)/final_views,$(TOP_ECO2),$(TOP_ECO2)/views)
-
-handoff-2.0: $(call handoff_files,nlf_lane,$(LANE),$(LANE)/final_views) $(call handoff_files,nlf_top,$(TOP),$(TOP)/views)
-	$(call handoff_release,$(HANDOFF_20),$(LANE),$(LANE)/final_views,$(TOP),$(TOP)/views)
+.PHONY: handoff
+handoff: $(call handoff_files,nlf_lane,$(LANE),$(LANE)/final_views) $(call handoff_files,nlf_top,$(TOP),$(TOP)/views)
+	$(call handoff_release,$(HANDOFF),$(LANE),$(LANE)/final_views,$(TOP),$(TOP)/views)

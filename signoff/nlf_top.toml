@@ -105,9 +105,10 @@ from = ["u_ring_node.request_write", "u_ring_node.request_address", "u_ring_node
 reason = "words held still while the synchronized request or acknowledge that qualifies them is high"
 
 # beats of three windows, empty windows in the middle of a beat, short windows back to back and
-# three-end beats held at the outputs with register reads and core resets; design.json holds the
-# twelve runs that the bench check allows
+# three-end beats held at the outputs with register reads and core resets, LANE_ERRORS clears, the
+# count field of last offset beats, table reads during runs of descriptors and a ring reset during a
+# table read; design.json holds the twelve runs that the bench check allows
 [[extra_bench]]
 top = "nlf_tb"
-files = ["tb/nlf_tb.sv"]
-plusargs = ["+test=beats_three_ends", "+test=beats_start_empty", "+test=beats_short", "+test=beats_held", "+test=beats_follow", "+test=beats_pairs", "+test=tiles_parent"]
+files = ["build/bench/nlf_tb.sv"]
+plusargs = ["+test=beats_three_ends", "+test=beats_start_empty", "+test=beats_short", "+test=beats_held", "+test=beats_follow", "+test=beats_pairs", "+test=tiles_parent", "+test=errors_clear", "+test=offset_count", "+test=descriptor_run", "+test=ring_reset_access"]
