@@ -52,11 +52,13 @@ flight. A reset of one domain does not disturb the other domain's state, except 
 ``rst_n`` must be held low for at least 40 ``clk`` cycles, which covers three ring periods (to let every ring node see
 the core reset) plus the core's reset depth. ``ring_rst_n`` must be held low for at least 4 ``ring_clk`` cycles.
 
-``s_axis_tready`` and every ``outN_valid`` are 0 from the 8th rising edge of ``clk`` at which ``rst_n`` is sampled low
-until the reset ends. The core reset also clears the counts CHUNKS, WINDOWS, LANE_WINDOWS, LANE_CHILDREN and
+``s_axis_tready`` and every ``outN_valid`` are 0 at the 8th rising edge of ``clk`` at which ``rst_n`` is sampled low and
+after it, until the reset ends. The core reset also clears the counts CHUNKS, WINDOWS, LANE_WINDOWS, LANE_CHILDREN and
 LANE_ERRORS and the registers DESC_ADDR, SCRATCH and LANE_SCRATCH. Counting the first rising edge of ``clk``
-at which ``rst_n`` is sampled high as edge 0, ``s_axis_tready`` rises at edge 8 at the latest (when the FIFO has room,
+at which ``rst_n`` is sampled high as edge 0, ``s_axis_tready`` is 1 at edge 8 at the latest (when the FIFO has room,
 which it always has after a reset), and a beat may be transferred at the first edge at which ``s_axis_tready`` is 1.
+A request whose header enters ``ring_in`` three ``ring_clk`` periods or more after edge 0 is carried out; an earlier one
+may get an error response.
 Counting the first rising edge of ``ring_clk`` at which ``ring_rst_n`` is sampled high as edge 0, a request may start at
 ``ring_in`` at edge 5 or later, and is then answered as described under Register ring.
 
@@ -99,8 +101,8 @@ Input stream
      - On an offset beat: the chunk's last offset beat
    * - 7:3
      - count
-     - On the last offset beat: the number of valid offsets, 1 to 16. Other offset beats carry 16 offsets, whatever this
-       field holds.
+     - On the last offset beat: the number of valid offsets, 1 to 16 (0 is read as 1, and 17 to 31 as 16). Other offset
+       beats carry 16 offsets, whatever this field holds.
 
 .. list-table:: Descriptor beat (kind 0), ``s_axis_tdata`` fields
    :header-rows: 1
@@ -158,7 +160,8 @@ These beats are counted as framing errors (kind bit 3) and handled as stated:
 
 A dropped beat that carries ``s_axis_tlast`` still ends the open chunk, and a descriptor that carries ``s_axis_tlast``
 inside an open chunk makes two framing events. A framing event carries the tag of the chunk open before the beat (the
-last tag given when none is open), and its ``ERR_LEVEL`` is looked up like any other. The ``count`` field of a last
+last tag given when none is open, 0 before the first since the core reset, and ERR_LEVEL then gives whatever table
+entry 0 holds), and its ``ERR_LEVEL`` is looked up like any other. The ``count`` field of a last
 offset beat is read as follows: offset 0 is always valid, and offset ``k`` is valid when ``k`` is less than ``count``.
 Fields that this section does not name (``s_axis_tuser`` bits 7:2 on beats other than offset beats, descriptor bits
 511:64, validity bits past the chunk's parents or children, the
@@ -186,7 +189,7 @@ The checks, each reported once per window at most:
    * - 0
      - negative_first
      - ``off[0] < 0`` (it is taken as 0)
-     - parent 0 (``base_parent - 1`` when ``P`` is 0)
+     - parent 0, also when ``P`` is 0
    * - 1
      - decrease
      - ``off[p+1] < off[p]`` for some ``p``, compared as raw signed values, also across beats
@@ -341,7 +344,9 @@ Every register belongs to the core clock domain and is reached from the ring nod
 the core is in reset, every access is answered with an error response. After a core reset the core side acts on a
 request only once it has seen the request low, so an access that was in flight when the core reset began is never
 carried out twice. A ring reset during an access drops it. The request is then withdrawn, and the node raises no new
-request until the core side has seen it low.
+request until the core side has seen it low. An access that the core side took before the reset is still carried out,
+but the core side gives no acknowledge for a withdrawn request, so its data never answers a later request. The next
+request is taken once the dropped access has finished, within the response bound.
 
 Top registers (node 0)
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -360,8 +365,9 @@ Top registers (node 0)
    * - 0x01
      - STATUS
      - RO
-     - bit 0 idle (no beat in the input register or staging FIFO, no window or validity beat in flight, every lane idle);
-       bit 1 a chunk is open; bit 2 an error count is not 0
+     - bit 0 idle (no beat in the input register or staging FIFO, no window or validity beat in flight, and LANE_STATUS
+       bit 0 of every lane clear; the last beats can still wait at ``outN``); bit 1 a chunk is open; bit 2 one of
+       ERR_COUNT0 to 3 is not 0
    * - 0x02
      - CONTROL
      - RW
@@ -369,7 +375,7 @@ Top registers (node 0)
    * - 0x03
      - CHUNKS
      - RO
-     - descriptors accepted, modulo 65,536
+     - descriptors taken from the staging FIFO, modulo 65,536
    * - 0x04
      - WINDOWS
      - RO
@@ -386,11 +392,11 @@ Top registers (node 0)
    * - 0x0A
      - ERR_INDEX_LO
      - RO
-     - parent index bits 15:0 of that event
+     - parent index bits 15:0 of that event; 0 while no record is held
    * - 0x0B
      - ERR_INDEX_HI
      - RO
-     - parent index bits 31:16
+     - parent index bits 31:16; 0 while no record is held
    * - 0x0C
      - ERR_LEVEL
      - RO
@@ -399,7 +405,7 @@ Top registers (node 0)
    * - 0x0D
      - DESC_ADDR
      - RW
-     - bits 7:0 the tag whose descriptor the next four registers read
+     - bits 7:0 the tag whose descriptor the next four registers read; bits 15:8 read 0
    * - 0x0E
      - DESC_LENGTH_LO
      - RO
@@ -422,7 +428,8 @@ Top registers (node 0)
      - 16 bits with no effect
 
 Tags are given to chunks in order from 0 after a core reset, modulo 256, and the descriptor table holds each chunk's
-descriptor under its tag. A descriptor waits at the head of the staging FIFO while 128 chunks are unfinished. Reads of
+descriptor under its tag. A descriptor waits at the head of the staging FIFO while the chunks from the oldest unfinished one to the newest number
+128, finished ones among them included. Reads of
 ``DESC_*`` return the entry as stored, whether or not its chunk is finished.
 
 Lane registers (nodes 1 to 4)
@@ -438,12 +445,13 @@ Lane registers (nodes 1 to 4)
    * - 0x00
      - LANE_ID
      - RO
-     - bits 1:0 the lane number, bits 7:4 the lane's metal revision (1 from release 2.1, 0 in release 2.0 and
-       earlier), bits 15:8 0x4C
+     - bits 1:0 the lane number, bits 7:4 the lane's revision (1 from release 2.1, 0 in release 2.0 and earlier),
+       bits 15:8 0x4C
    * - 0x01
      - LANE_STATUS
      - RO
-     - bit 0 busy (a window is unfinished); bits 15:8 windows waiting in the lane, saturating at 255
+     - bit 0 busy (a window has a slot not yet past the validity intersect); bits 15:8 windows waiting in the lane,
+       saturating at 255
    * - 0x02
      - LANE_WINDOWS
      - RO
@@ -507,7 +515,9 @@ Where requests meet
      - The read wins and the write waits. A row can be read from the cycle after it was written.
    * - Descriptor table
      - a descriptor write, the error record's level lookup and a ring read
-     - In that order of priority. The losers wait and are served in later cycles.
+     - In that order of priority, except that a lookup or ring read that lost the last cycle holds the next descriptor
+       back for a cycle. The lookup is served within 2 core cycles of its request and the ring read within 3, also
+       during a run of descriptors on consecutive cycles.
    * - First-error record
      - error events from several lanes, or a lane and the distributor, in one cycle
      - The lowest lane number wins, and the distributor's framing event comes after the lanes'. Every event is counted.
@@ -521,6 +531,10 @@ Where requests meet
    * - Ring node
      - a second request while one is in flight at that node
      - The second request is dropped.
+   * - Top registers
+     - a ring reset during an access to node 0
+     - The access gets no response. A write takes effect if the core took the request before the reset and has no
+       effect if it had not, so firmware reads the register back. A read has no effect.
    * - Lane child count hold register
      - a LANE_CHILDREN_LO read and a change of the count in the same core cycle
      - The read returns bits 15:0 and loads bits 31:16 of the count as it stands before that cycle's change.
@@ -635,13 +649,13 @@ A window is five rows: a header row, then offset rows 1 to 4 with offsets ``4r-4
      - Limit: the carry after the beat, or the end of a split part. The window's children lie in ``lo`` to ``hi-1``.
    * - 79:48
      - pidx
-     - Parent index of the window's first parent
+     - Parent index of the beat's first parent, on every part of a split window
    * - 85:80
      - pseq
-     - Parent validity beat number (modulo 64) of the first parent
+     - Parent validity beat number (modulo 64) of the beat's first parent, on every part of a split window
    * - 94:86
      - pbit
-     - Bit of the first parent in that beat
+     - Bit in that validity beat of the beat's first parent, on every part of a split window
    * - 100:95
      - cseq
      - Child validity beat number (modulo 64) of child ``lo``

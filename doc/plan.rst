@@ -134,8 +134,10 @@ ready.
 Throughput
 ~~~~~~~~~~
 
-The expansion width is 8 slots per lane per cycle, so 32 parent indices per cycle for the block. At three children per
-list a window of 16 parents holds about 48 children and keeps a lane busy for six cycles. In that time the lane's
+The expansion width is 8 slots per lane per cycle, so 32 parent indices per cycle for the block. A chunk of P parents
+and N children takes 1 + ceil((P+1)/16) + ceil(P/512) + ceil(N/512) input beats at one a cycle, so chunks of fewer than
+about 120 parents at three children a list run at the input's rate. At three children per list a window of 16 parents
+holds about 48 children and keeps a lane busy for six cycles. In that time the lane's
 window link carries the five rows of its next window. The window queue's two SRAMs see three writes and three reads a
 window.
 
