@@ -24,6 +24,8 @@ include flow/checks.mk
 include tools/sim.mk
 include flow/beats.mk
 include flow/lane_regs.mk
+include flow/ring_node.mk
+include flow/table_arbiter.mk
 include flow/cases.mk
 -include flow/top_backend.mk
 include flow/handoff.mk
@@ -32,7 +34,7 @@ include flow/decaps.mk
 
 # the test command that CI runs
 test ci: model-test cases-check cases-check-bad signoff-bench idle-counts idle-bad beat-shapes beat-shapes-bad \
-  beat-follow-bad lane-regs lane-regs-bad bench-release21 ci-flow
+  beat-follow-bad lane-regs lane-regs-bad ring-node ring-node-bad table-arbiter table-arbiter-bad bench-release21 ci-flow
 
 # reference model self-test and the committed cases
 model-test:
@@ -49,8 +51,8 @@ signoff-bench: $(BENCH_TB)
 
 # Both levels from RTL to GDS and their hand-off views, the own checks on the final layouts (scan shift through
 # every chain, cell shares, four-state reset check, flat timing of both levels with the clock figures, throughput
-# at fixed chunk lengths, idle slots by cause, spare cells, the lane register runs, the cases and the runs that
-# release 2.1's RTL must fail, each with its bad input), then the whole sign-off of each level, lane first, and the
+# at fixed chunk lengths, idle slots by cause, spare cells, the directed runs of the lane registers, the ring node
+# and the descriptor table, the cases and the runs that release 2.1's RTL must fail, each with its bad input), then the whole sign-off of each level, lane first, and the
 # droop estimate from the sign-off's power. Every step runs, and the target fails at the end if any of them failed.
 # A check whose figures were measured and missed counts as open, not failed, while its key (the target's name with
 # underscores) stands in signoff/pending.
@@ -58,7 +60,8 @@ SIGNOFF_JOBS ?= 4
 signoff_steps = lane-gds lane-final-views top-final top-gds top-views handoff
 signoff_checks = checks checks-bad flat-timing flat-timing-bad clock-figures-bad clock-pins-bad tap-spread-bad \
   throughput-fixed throughput-fixed-bad idle-counts idle-bad beat-shapes beat-shapes-bad beat-follow-bad spares spares-bad \
-  spares-used lane-regs lane-regs-bad cases-check cases-check-bad bench-release21
+  spares-used lane-regs lane-regs-bad ring-node ring-node-bad table-arbiter table-arbiter-bad cases-check cases-check-bad \
+  bench-release21
 signoff_configs = $(LEVELS)
 signoff:
 	@status=0; \

@@ -49,7 +49,7 @@ cases-check-bad: cases-check
 # Release 2.1's RTL (commit 7dd3515 with the lane patch of its ECO) against the runs of the offset count, the
 # descriptor table's readers and the ring node's withdrawn access: each run must fail there with its own
 # mismatch, and pass on the RTL as it stands. A run that leaves no log fails the target.
-RELEASE21 = 7dd3515
+RELEASE21 ?= 7dd3515
 release21_dir = $(CHECKS_DIR)/release21
 release21_runs = offset_count descriptor_run ring_reset_access
 release21_design_files = $(shell git show $(RELEASE21):design.json 2>/dev/null | \

@@ -1448,6 +1448,56 @@ def ring_reset_access(case):
 RUNS["ring_reset_access"] = (30, lambda case, scale: ring_reset_access(case))
 
 
+# count field on the later parts of split windows
+
+def low_count_user(rng, beats):
+    """Sets s_axis_tuser bits 7:2 of descriptor and validity beats, which the block must ignore, to what an offset
+    beat would read as a last beat of one or two offsets."""
+    return [beat if beat.kind == KIND_OFFSETS else replace(beat, user=beat.kind | 1 << 2 | rng.randrange(3) << 3)
+            for beat in beats]
+
+
+def split_tail_chunk(case, beats, valid, split_beats):
+    """A chunk of the given offset beats, the last with valid offsets. In each beat of split_beats one parent,
+    ending at slot 2 or later, holds 4,100 to 10,000 children, so the later parts of its window hold children of a
+    parent past offset 1. The count field of a last beat with 16 offsets is drawn from 16 to 31."""
+    rng = case.rng
+    parents = 16 * (beats - 1) + valid - 1
+    lengths = [rng.randrange(0, 6) for _ in range(parents)]
+    for beat in split_beats:
+        slots = valid if beat == beats - 1 else OFFSETS_PER_BEAT
+        lengths[16 * beat + rng.randrange(2, slots) - 1] = rng.randrange(4100, 10001)
+    offsets = offsets_from_lengths(rng.randrange(0, 300), lengths)
+    spec = ChunkSpec(offsets[-1] + rng.randrange(0, 20), case.next_base, rng.randrange(256), offsets,
+                     parent_bits=random_bits(rng, parents, 0.9),
+                     child_bits=random_bits(rng, offsets[-1] - offsets[0], 0.9))
+    case.next_base = (case.next_base + parents) & 0xFFFFFFFF
+    chunk = chunk_beats(spec)
+    if valid == OFFSETS_PER_BEAT:
+        chunk = forced_count(chunk, rng.randrange(16, 32))
+    case.send(low_count_user(rng, chunk))
+
+
+def split_count(case):
+    rng = case.rng
+    start_up(case)
+
+    # Every later part of these split windows holds children of a parent past offset 1, while the descriptor and
+    # validity beats behind the window read as a last beat of one or two offsets. A part header that took its
+    # count from the beat waiting at the input, and not from its own offset beat, therefore gives wrong indices.
+    for consumer, percent in ((CONSUMER_READY, 100), (CONSUMER_RANDOM, 60)):
+        case.consumer(consumer, percent)
+        for beats, valid in ((1, 16), (1, 3), (2, 9), (2, 16), (3, 5), (1, 12), (3, 14), (2, 4)):
+            split_beats = [beats - 1] + ([rng.randrange(0, beats - 1)] if beats > 1 else [])
+            split_tail_chunk(case, beats, valid, split_beats)
+        case.drain()
+        case.check_registers()
+    case.end()
+
+
+RUNS["split_count"] = (31, lambda case, scale: split_count(case))
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--out", type=Path, default=CASES)
