@@ -57,7 +57,7 @@ beat-shapes:
 # check must fail there on shapes alone. The check must also fail on a folder without logs.
 release15_dir = $(CHECKS_DIR)/beats_release15
 release15_patch = tests/cases/beats/release15_back_end.patch
-beat-shapes-bad:
+beat-shapes-bad: $(BENCH_TB)
 	@rm -rf $(release15_dir) && mkdir -p $(release15_dir)/src $(release15_dir)/empty
 	@cp -r rtl $(release15_dir)/src/ && patch -s -d $(release15_dir)/src -p1 < $(release15_patch)
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) sim SIM_BUILD=$(release15_dir) \
@@ -81,13 +81,13 @@ beat-shapes-bad:
 # must fail there, and on late beats alone.
 follow_bad_dir = $(CHECKS_DIR)/beat_follow_bad
 follow_bad_patch = tests/cases/beats/reader_no_pending.patch
-beat-follow-bad:
+beat-follow-bad: $(BENCH_TB)
 	@rm -rf $(follow_bad_dir) && mkdir -p $(follow_bad_dir)/tb
 	@cp -r rtl $(follow_bad_dir)/ && cp $(beat_bench) $(follow_bad_dir)/tb/
 	@patch -s -d $(follow_bad_dir) -p1 < $(follow_bad_patch)
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) sim SIM_BUILD=$(follow_bad_dir) \
 	  SIM_TOP=nlf_beat_shapes SIM_RTL='$(addprefix $(follow_bad_dir)/,$(filter rtl/%,$(SIM_RTL))) $(filter-out rtl/%,$(SIM_RTL))' \
-	  SIM_BENCH='$(addprefix $(follow_bad_dir)/,$(beat_bench))' SIM_THREADS=$(CHECK_THREADS) SIM_RUNS='$(beat_sim_runs)' \
+	  SIM_BENCH='$(addprefix $(follow_bad_dir)/tb/,$(notdir $(beat_bench)))' SIM_THREADS=$(CHECK_THREADS) SIM_RUNS='$(beat_sim_runs)' \
 	  > $(follow_bad_dir)/runs.log 2>&1 || { tail -12 $(follow_bad_dir)/runs.log; echo "FAIL beat shape runs on $(follow_bad_patch)"; exit 1; }
 	@if ( $(call beat_shapes_judge,$(call sim_logs,$(follow_bad_dir))) ) > $(follow_bad_dir)/judge.log 2>&1; then \
 	  cat $(follow_bad_dir)/judge.log; echo "the beat shape check passed the bad input $(follow_bad_patch)"; exit 1; fi

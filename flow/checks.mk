@@ -175,14 +175,14 @@ define idle_bad_run
 @patch -s -d $(idle_bad_dir)/$(1) -p1 < tests/cases/idle/$(1).patch
 @if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) sim SIM_BUILD=$(idle_bad_dir)/$(1) \
   SIM_TOP=nlf_idle_monitor SIM_RTL='$(addprefix $(idle_bad_dir)/$(1)/,$(filter rtl/%,$(SIM_RTL))) $(filter-out rtl/%,$(SIM_RTL))' \
-  SIM_BENCH='$(addprefix $(idle_bad_dir)/$(1)/,$(idle_bench))' SIM_THREADS=$(CHECK_THREADS) \
+  SIM_BENCH='$(addprefix $(idle_bad_dir)/$(1)/tb/,$(notdir $(idle_bench)))' SIM_THREADS=$(CHECK_THREADS) \
   SIM_RUNS='+test=workload' > $(idle_bad_dir)/$(1)/runs.log 2>&1; then \
   echo "the idle monitor passed the bad input tests/cases/idle/$(1).patch"; exit 1; fi
 @grep -q 'BENCH FAIL workload: idle monitor: $(2)' $(call sim_logs,$(idle_bad_dir)/$(1))/test=workload.log \
   || { tail -5 $(idle_bad_dir)/$(1)/runs.log; echo "tests/cases/idle/$(1).patch failed for another reason"; exit 1; }
 @echo "the idle monitor stops the run on tests/cases/idle/$(1).patch, as it must"
 endef
-idle-bad:
+idle-bad: $(BENCH_TB)
 	$(call idle_bad_run,info_skips_compare,lanes [01]*: a taken beat.s window ends disagree)
 	$(call idle_bad_run,span_short,[0-9]* children counted against the figure)
 	$(call idle_bad_run,span_last_lane,the span has [0-9]* cycles. and [0-9]* covered edges come before)
