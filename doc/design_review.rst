@@ -542,7 +542,8 @@ The plan for release 2.1, a change of the lane's function on release 2.0's route
 read before the change, and E3 to E5 are its serious findings. Its minor findings were folded into the plan (the top's
 frozen start, a row for a ring reset during a clear, the patched bench at the top, dont_touch lifted on the used spares
 and tie nets only, the bound on events lost between a read and its clear). E6 to E9 were found while the change was
-made. The figures come from the change's record (ECO 2 in metal only).
+made. The figures come from the change's record (ECO 2 in metal only), and the ``eco2-*`` targets named below run at
+commit 7dd3515. From release 2.2 the change is part of the RTL, and its register runs are ``make lane-regs``.
 
 .. list-table::
    :header-rows: 1

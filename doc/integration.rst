@@ -7,16 +7,58 @@ connects its signal pins on the block's edges, its supplies on the M8 and M9 mes
 pins. The block's ports, stream format, registers and resets are specified in the Interface
 specification, and its structure in the Design plan.
 
-Release 2.1 changes release 2.0's lanes in metal only, as Release 2.1 below describes. Release 2.0 (top route 22
-with lane run 12) keeps the outlines, pins, LEF abstracts, supplies and clock structure of release 1.5, and its own figures are in Release 2.0 below and in the record of its layouts
-(``runs/three_windows.rst``). Release 1.5 (top route 18 with lane run 9) kept those of release 1.3. The rest of this
-manual describes the layout of top route 17 with lane run 8, both built from commit 2b06b95. Each
-table names the run its figures come from: top route 17 for the top, lane run 8 for the lane, the flat
-timing of top route 17 and lane run 8 for both levels together, and the whole sign-off runs of those
-layouts (top sign-off 7, and the sign-off of lane run 8). Both sign-off runs read the final GDS files of
-the project's own build. The flat timing and the scan check ran on a build of the same commit from a
-clean checkout, whose final DEF files are identical to the project's. The run records are in
-``runs/``.
+Release 2.2 (top route 23 with lane run 13) is the current release. It lays both levels out again from the RTL, on
+the outlines, pins, supplies and clock structure of release 1.5, and its own figures are in Release 2.2 below and in
+the record of its layouts (``runs/release22.rst``). Release 2.1 changed release 2.0's lanes in metal only, and release
+2.0 (top route 22 with lane run 12, ``runs/three_windows.rst``) and release 1.5 (top route 18 with lane run 9) kept the
+outlines and pins of release 1.3. The rest of this manual describes the layout of top route 17 with lane run 8, both
+built from commit 2b06b95. Each table names the run its figures come from: top route 17 for the top, lane run 8 for the
+lane, the flat timing of top route 17 and lane run 8 for both levels together, and the whole sign-off runs of those
+layouts (top sign-off 7, and the sign-off of lane run 8). Both sign-off runs read the final GDS files of the project's
+own build. The flat timing and the scan check ran on a build of the same commit from a clean checkout, whose final DEF
+files are identical to the project's. The run records are in ``runs/``.
+
+Release 2.2
+-----------
+
+Release 2.2 keeps release 2.1's function and mends three defects of it, so firmware and the stream's producer see the
+changes below and nothing else. Both levels are new layouts, so every mask changes.
+
+.. list-table:: What changed for integration
+   :header-rows: 1
+
+   * - Item
+     - Release 2.1
+     - Release 2.2
+   * - ``count`` of a last offset beat (``s_axis_tuser`` bits 7:3)
+     - 1 to 16 handled; 0 stopped the lane until a core reset, and 17 to 31 gave children to the wrong parents
+     - 0 is read as 1, and 17 to 31 as 16 (Interface specification, Input stream)
+   * - ``DESC_*`` reads and the ``ERR_LEVEL`` lookup
+     - waited for the end of a run of descriptors on consecutive cycles, so a response could miss the ring's 24-cycle
+       bound and ``ERR_LEVEL`` could read a later chunk's level
+     - served within 3 and 2 core cycles, a descriptor held back a cycle where needed (Where requests meet)
+   * - A ring reset during an access that node 0's core still serves
+     - the next access could take the dropped access's data and never be carried out
+     - the next access is carried out and answered with its own data; a dropped write may have taken effect
+       (Register ring)
+   * - ``LANE_ERRORS``, ``LANE_ID``
+     - cleared by a write with bit 0 set; 0x4C10 plus the lane
+     - unchanged
+   * - Lane outline (128.304 x 114.480 um), pins, pin order and pin shapes; die outline, top pins and supply mesh
+     - as described below
+     - unchanged
+   * - Netlists, placement, wiring, GDS, parasitics and timing views of both levels
+     - lane run 12 with ECO 2, top route 22
+     - new layouts (lane run 13, top route 23)
+   * - Scan chains 0 to 3 (each lane's chain 0), chain 4 (the top's own core flops), chain 5
+     - 5,100, 10,064 and 352 flops
+     - 5,101, 10,066 and 352 flops (a flop of each ring node, and one of the descriptor table)
+   * - Spare cells and decaps
+     - 19 clusters in each lane and 22 in the spine, 13 spare gates of clusters 13 and 18 in use
+     - 19 and 22 clusters, placed anew, none in use
+   * - Hand-off
+     - ``build/handoff/`` with release 2.0 in ``build/handoff-2.0/``
+     - ``build/handoff/``
 
 Release 2.1
 -----------
@@ -915,9 +957,9 @@ through SRAMs in both levels' timing views, the SRAM power above, and with it bo
 Open items
 ----------
 
-Release 2.0 is signed off at both levels: the whole sign-off of lane run 12 and of top route 22 (top sign-off 9) gave
-SIGNOFF PASS with 29 checks each, DRC, LVS, routing, IR, levels and the throughput goal among them (32,000 indices per
-1,000 cycles on the bench workload). The items still open are the project's own check of throughput at fixed chunk
+Release 2.2 is signed off at both levels: the whole sign-off of lane run 13 and of top route 23 gives SIGNOFF PASS,
+DRC, LVS, routing, IR, levels and the throughput goal among its checks (32,000 indices per 1,000 cycles on the bench
+workload), as the release record gives. The items still open are the project's own check of throughput at fixed chunk
 lengths and the droop estimate:
 
 .. list-table::
@@ -929,8 +971,8 @@ lengths and the droop estimate:
      - 29,462 to 31,991 indices per 1,000 cycles at 160 to 256 parents, where strict rotation of the windows over the
        lanes, not the lane, sets the rate (``signoff/pending``)
    * - First-cycle droop (an estimate)
-     - 30.5% of VDD in a lane and 69.2% in the top from the decaps alone, against a budget of 10%
-       (record of three windows a beat)
+     - 31.4% of VDD in a lane and 68.0% in the top from the decaps alone, against a budget of 10%
+       (``runs/release22.rst``)
 
 These parts of the hand-off and of the project's own checks are incomplete:
 

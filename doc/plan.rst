@@ -479,8 +479,8 @@ ECO 2 in metal only (release 2.1)
 
 Release 2.1 lets firmware clear a lane's error count with a write to ``LANE_ERRORS`` and gives the lane's metal
 revision in ``LANE_ID``, made on release 2.0's routed lane with its spare gates alone, as a change after tape-out would
-be. The change's RTL, bench, case files and model are patches in ``eco/`` applied to a copy, so release 2.0 still
-builds from the same files. No cell is added, removed, moved or resized, dont_touch is lifted on the used spares and
+be. The change's RTL, bench, case files and model were patches in ``eco/`` applied to a copy, so release 2.0 still
+built from the same files, and from release 2.2 they are part of the RTL, the model and the cases. No cell is added, removed, moved or resized, dont_touch is lifted on the used spares and
 their tie nets alone, and no spare flop is needed, so the clock tree and the scan chains stay as they are.
 
 The gate-level patch is written by hand on the release netlist before any routing, since the patched synthesis

@@ -38,7 +38,8 @@ define spares_changed
   $(addprefix --lef ,$($(1)_LEFS)) --clusters $(spare_clusters_$(1)) --level $(1) -o $(CHECKS_DIR)/$(2).txt
 endef
 
-# ECO 2's lane against release 2.0's, with the spare pins of the change listed in SPARES_PATCH as INSTANCE/PIN NET
+# a lane changed in metal only against the release's lane, with the spare pins of the change listed in SPARES_PATCH
+# as INSTANCE/PIN NET
 SPARES_BASE ?= $(LANE)/final.def
 SPARES_ECO_DEF ?= $(BUILD)/nlf_lane_eco2/final.def
 SPARES_PATCH ?=

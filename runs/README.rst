@@ -41,7 +41,8 @@ bench of commit 30f55ad, whose throughput figure leaves out the drain, and the c
 would recover are in :doc:`throughput` (The drain in the span). Release 2.0's lane with beats of three windows,
 lane runs 10 to 12 and top routes 19 to 22, is in :doc:`three_windows`, and its throughput figures in
 :doc:`throughput` (Three windows a beat). ECO 2 of release 2.1, made in metal only on lane run 12 with the top
-of route 22 unchanged, is in :doc:`eco2_lane`. A route's slack
+of route 22 unchanged, is in :doc:`eco2_lane`. Release 2.2, with the count field, the descriptor table and the ring
+node mended in the RTL, laid out as lane run 13 and top route 23, is in :doc:`release22`. A route's slack
 is that of its global route on the router's estimates, its overflow counts the gcell edges over the
 capacity that the layer adjustments leave, and its markers are the router's faults after detailed
 routing. The final layout of route 12, extracted by OpenROAD, reads setup +44.7 ps at SS and hold +7.3 ps
