@@ -1,6 +1,79 @@
 Release runs
 ============
 
+Release 2.2
+-----------
+
+``make signoff THREADS=8 SIGNOFF_JOBS=8`` ran on a clean clone of commit fe1568d, with ``build`` a link to an empty
+folder, from 16:31 to 17:52 UTC on 2026-12-25 (81 minutes on 15 cores), beside the release runs of the sign-off in
+the project's folder. It built both levels from their RTL, wrote the hand-off folder, ran the project's
+own checks on the final layouts, then the whole sign-off of the lane and of the top and the droop estimate. The run
+exited with status 0. Release 2.2 is commit fe1568d.
+
+Its final DEFs are identical to those of lane run 13 and top route 23 (``runs/release22.rst``):
+
+.. code-block:: text
+
+   9d8d1a3ad73bf126618d7b59d7a65f83e2bdbef0c56cab7841f862f6e37f5d18  build/nlf_lane/final.def
+   e1ff867b7ee87d01e64536bf7b216e56bb53014160c7c6d12a6a5583eec94c09  build/nlf_top/final.def
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - scan shift through every chain
+     - pass: both lane chains (chain 0: 5,101 flops) and all six top chains (chain 4: 10,066)
+   * - four-state reset check, cell shares
+     - pass; lane utilization 53.72%, 53.42% without the spares; hold buffers 4.11% and 1.15%
+   * - flat timing of both levels
+     - ``func`` setup +55.4 ps at SS and hold +9.3 ps at FF, ``shift`` +141.1 ps and +9.3 ps; insertion 430.2 ps,
+       skew 51.2 ps at SS
+   * - throughput at fixed chunk lengths
+     - open on its pending row (29,462 to 31,991, as before)
+   * - idle slots, beat shapes
+     - workload 32,000 with no idle slot; every beat shape seen in its run, no late beat after three window ends
+   * - spare cells of both levels
+     - pass: 19 and 22 clusters, worst logic cell 17.2 and 17.3 um from its nearest cluster, 35.8 and 36.2 um from
+       its second
+   * - lane registers, ring node and descriptor table benches; cases; release 2.1's RTL
+     - pass; release 2.1's RTL fails ``offset_count``, ``descriptor_run`` and ``ring_reset_access``, and release 2.1's
+       ring node fails the ring node bench, as they must
+   * - every bad input
+     - fails, as it must
+   * - sign-off of ``nlf_lane``
+     - SIGNOFF PASS: 29 passed, the planted fault, DRC, LVS and record among them
+   * - sign-off of ``nlf_top``
+     - SIGNOFF PASS: 29 passed, levels, goals (``bench_indices_per_kcycle`` 32,000), DRC, LVS and record among them;
+       the mutants check leaves survivors 16, 91 and 96 (``tb/README.rst``, Surviving mutants)
+   * - droop estimate
+     - lane 31.4% and top 68.0% of VDD from the decaps alone, against a budget of 10% (an estimate); the estimate
+       fails on its bad inputs, as it must
+
+.. code-block:: text
+
+   scan shift: all 6 chains pass
+   XCHECK PASS: 400 core and 40 ring cycles after reset, every control output known
+   OPEN throughput-fixed (signoff/pending)
+   release 2.1's RTL fails each of offset_count descriptor_run ring_reset_access, as it must
+   SIGNOFF PASS nlf_lane: 29 passed; not applicable: lock, frozen, antenna, rebuilt, levels
+   PASS  drc          3 of 3 items passed, 2135 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS nlf_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+   exit 0 after 4859 s
+
+The clean clone has no specification lock beside it, so its lock checks were not applicable there. In the project's
+folder, on the same layouts, ``signoff run --release`` gave:
+
+.. code-block:: text
+
+   SIGNOFF PASS nlf_lane: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   SIGNOFF PASS nlf_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The lane's release run took 17 minutes with ``-j 4`` and the top's 39 with ``-j 6``, each beside the clean clone's
+run, and both passed their lock and record checks.
+
 Release 2.1
 -----------
 

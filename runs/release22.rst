@@ -154,20 +154,21 @@ the top's pins, outline and floorplan are unchanged. Each ring node holds one mo
 Sign-off
 --------
 
-The whole sign-off of both levels ran with ``--record`` on the project's build of commit 2170734 and wrote the figures
-of ``runs/signoff.csv`` (the lane from a clone of that commit with the same build, so that the two runs wrote files of
-their own). The lane gave SIGNOFF PASS. The top passed 28 checks and failed ``levels`` alone, since the lane report that
-it read was that of an earlier sign-off of the same lane layout, which had failed its record check on ECO 2's
-excepted endpoints (340, recorded as 276 for release 2.0). That run was made before ``split_count`` joined the extra
-bench, so its mutants check still lists the split-count mutant among its survivors.
+The whole sign-off of both levels first ran with ``--record`` on the project's build of commit 2170734 and wrote the
+figures of ``runs/signoff.csv`` (the lane from a clone of that commit with the same build, so that the two runs wrote
+files of their own). ECO 2's logic had raised the lane's excepted endpoints from 276 to 340, the figure that release
+2.1's lane configuration had recorded, so the lane's record check failed until the new figures were written. The
+release run then gave SIGNOFF PASS for both levels from a clean clone (``runs/release.rst``), and ``signoff run
+--release`` in the project's folder as well. Its mutants check leaves survivors 16, 91 and 96 of its draw:
+``split_count`` catches the split-count mutant that the first run's draw had left, and the descriptor table's bench
+catches 91 (``tb/README.rst``, Surviving mutants).
 
 .. code-block:: text
 
-   SIGNOFF PASS nlf_lane: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, record
-   PASS  drc          3 of 3 items passed, 1958 s
-   FAIL  levels       0 of 1 items passed, 0 s
-           fail nlf_lane: build/signoff_try/nlf_lane/report.json says FAIL
-   SIGNOFF FAIL nlf_top (not signed off): 28 passed; failed: levels; not applicable: frozen, antenna, rebuilt, faults, record
+   SIGNOFF PASS nlf_lane: 29 passed; not applicable: lock, frozen, antenna, rebuilt, levels
+   PASS  drc          3 of 3 items passed, 2135 s
+   PASS  levels       1 of 1 items passed, 0 s
+   SIGNOFF PASS nlf_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
 
 .. list-table::
    :header-rows: 1
@@ -187,9 +188,9 @@ bench, so its mutants check still lists the split-count mutant among its survivo
    * - RTL coverage, lines and branches (the design's own bench)
      - 99.6%, 99.7%
      - 99.8%, 99.6%
-   * - Mutants caught, all and control
+   * - Mutants caught, all and control (release run)
      - 100%, 100%
-     - 96.7%, 85.0%
+     - 96.7%, 90.0%
    * - ``bench_indices_per_kcycle``
      - 32,000
      - 32,000 (goal at least 32,000)

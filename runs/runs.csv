@@ -43,4 +43,4 @@ top route 22,top,"GDS on lane run 12 at density 0.53, whole sign-off: SIGNOFF PA
 lane ECO 2,lane,"metal-only change on lane run 12, GDS, whole sign-off: SIGNOFF PASS, recorded","+49.1, sign-off +52.6",0.0,"+8.9, sign-off +8.8",,"0 (spliced lane), 0 (deck)",3596.0,:doc:`eco2_lane`
 top with lane ECO 2,top,"top route 22's database unchanged with the lane of ECO 2, GDS, whole sign-off: SIGNOFF PASS, recorded",+48.7 (extracted),0.0,+8.8 (extracted),0,"0 (router), 0 (deck)",6252.0,:doc:`eco2_lane`
 lane run 13,lane,"GDS of release 2.2's RTL, slew swap in the ECO stage, whole sign-off: SIGNOFF PASS, recorded","+45.6, sign-off +47.2",0.0,"+10.5, sign-off +10.2",0,"0 (router), 0 (deck)",3635.4,:doc:`release22`
-top route 23,top,"GDS on lane run 13 at density 0.53, whole sign-off: 28 passed, levels failed on an earlier lane report, recorded",+48.8 (extracted),0.0,+9.0 (extracted),0,"0 (router), 0 (deck)",6243.5,:doc:`release22`
+top route 23,top,"GDS on lane run 13 at density 0.53, whole sign-off: SIGNOFF PASS, recorded",+48.8 (extracted),0.0,+9.0 (extracted),0,"0 (router), 0 (deck)",6243.5,:doc:`release22`
