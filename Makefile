@@ -8,15 +8,6 @@ LEVELS = nlf_lane nlf_top
 
 all: lane-place top-place
 
-# The bench as the sign-off runs it: the locked tb/nlf_tb.sv with tb/revised_cases.patch, so that a run takes
-# tests/cases/revised/NAME.txt where the generator wrote one (cases whose locked form predates a change of
-# the specification).
-BENCH_TB = $(BUILD)/bench/nlf_tb.sv
-$(BENCH_TB): tb/nlf_tb.sv tb/revised_cases.patch
-	@mkdir -p $(dir $@)
-	@patch -s -o - tb/nlf_tb.sv tb/revised_cases.patch > $@ || { rm -f $@; echo "FAIL tb/revised_cases.patch"; exit 1; }
-bench-tb: $(BENCH_TB)
-
 include tools/tools.mk
 include flow/flow.mk
 include tools/checks.mk
@@ -44,7 +35,7 @@ cases:
 	python3 model/gen_cases.py
 
 # sign-off's function checks at each level, with the lane's planted faults
-signoff-bench: $(BENCH_TB)
+signoff-bench:
 	@for level in $(LEVELS); do \
 	  $(SIGNOFF) run signoff/$$level.toml --only lock,design,bench,coverage,mutants,faults || exit 1; \
 	done

@@ -62,7 +62,7 @@
   "bench": {
     "top": "nlf_tb",
     "files": [
-      "build/bench/nlf_tb.sv"
+      "tb/nlf_tb.sv"
     ],
     "inc": [],
     "data": [

@@ -63,7 +63,7 @@
       "rtl/top/nlf_window_serializer.v",
       "rtl/nlf_top.v",
       "rtl/models/fakeregfile_128x64.v",
-      "build/bench/nlf_tb.sv"
+      "tb/nlf_tb.sv"
     ],
     "inc": [],
     "data": [

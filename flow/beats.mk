@@ -5,7 +5,7 @@ CHECK_THREADS ?= 2
 # beats by how their slots fall on windows. Each run must show every shape that it was written for, and
 # no beat after three window ends may be late.
 beat_runs = beats_three_ends beats_start_empty beats_short beats_held beats_follow
-beat_bench = $(BENCH_TB) tb/nlf_beat_shapes.sv
+beat_bench = tb/nlf_tb.sv tb/nlf_beat_shapes.sv
 beat_required = beats_three_ends:three_ends beats_start_empty:two_ends_start beats_start_empty:empty_middle \
   beats_start_empty:two_empty beats_short:three_ends beats_held:three_ends beats_held:held_three_ends \
   beats_follow:three_ends beats_follow:three_end_follows
@@ -57,7 +57,7 @@ beat-shapes:
 # check must fail there on shapes alone. The check must also fail on a folder without logs.
 release15_dir = $(CHECKS_DIR)/beats_release15
 release15_patch = tests/cases/beats/release15_back_end.patch
-beat-shapes-bad: $(BENCH_TB)
+beat-shapes-bad:
 	@rm -rf $(release15_dir) && mkdir -p $(release15_dir)/src $(release15_dir)/empty
 	@cp -r rtl $(release15_dir)/src/ && patch -s -d $(release15_dir)/src -p1 < $(release15_patch)
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) sim SIM_BUILD=$(release15_dir) \
@@ -81,7 +81,7 @@ beat-shapes-bad: $(BENCH_TB)
 # must fail there, and on late beats alone.
 follow_bad_dir = $(CHECKS_DIR)/beat_follow_bad
 follow_bad_patch = tests/cases/beats/reader_no_pending.patch
-beat-follow-bad: $(BENCH_TB)
+beat-follow-bad:
 	@rm -rf $(follow_bad_dir) && mkdir -p $(follow_bad_dir)/tb
 	@cp -r rtl $(follow_bad_dir)/ && cp $(beat_bench) $(follow_bad_dir)/tb/
 	@patch -s -d $(follow_bad_dir) -p1 < $(follow_bad_patch)

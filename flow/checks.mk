@@ -127,7 +127,7 @@ throughput-fixed-bad:
 # beats with two and three window ends and the drain that the span leaves out. The runs of design.json follow,
 # for the monitor's own checks under held outputs, resets and empty windows.
 idle_runs = workload long $(fixed_runs)
-idle_bench = $(BENCH_TB) tb/nlf_idle_monitor.sv
+idle_bench = tb/nlf_tb.sv tb/nlf_idle_monitor.sv
 idle_summary = grep -h -E '^(FIGURE (long_)?indices_per_kcycle|IDLE total|IDLE two_ends total|IDLE drain total)'
 .PHONY: idle-counts idle-release10 idle-bad measure-cases
 idle-counts:
@@ -182,7 +182,7 @@ define idle_bad_run
   || { tail -5 $(idle_bad_dir)/$(1)/runs.log; echo "tests/cases/idle/$(1).patch failed for another reason"; exit 1; }
 @echo "the idle monitor stops the run on tests/cases/idle/$(1).patch, as it must"
 endef
-idle-bad: $(BENCH_TB)
+idle-bad:
 	$(call idle_bad_run,info_skips_compare,lanes [01]*: a taken beat.s window ends disagree)
 	$(call idle_bad_run,span_short,[0-9]* children counted against the figure)
 	$(call idle_bad_run,span_last_lane,the span has [0-9]* cycles. and [0-9]* covered edges come before)

@@ -1,7 +1,5 @@
 #!/usr/bin/env python3
-"""Writes the testbench's case files into tests/cases/ from fixed seeds. The runs of REVISED have a locked
-form in tests/cases/ that predates a later change of the specification, so their current form goes into
-tests/cases/revised/, where the bench looks first."""
+"""Writes the testbench's case files into tests/cases/ from fixed seeds."""
 
 import argparse
 import random
@@ -23,8 +21,6 @@ from nlf_stream import ChunkSpec, chunk_beats, offsets_from_lengths, random_bits
 
 COMMAND = "python3 model/gen_cases.py"
 CASES = Path(__file__).resolve().parent.parent / "tests" / "cases"
-# runs whose locked case files answer LANE_ID and LANE_ERRORS writes as the releases before 2.1 did
-REVISED = ("resets", "ring", "ring_children")
 
 OP_READ, OP_WRITE, OP_RESPONSE, OP_ERROR = range(4)
 RING_START_ONLY = 1
@@ -1509,9 +1505,8 @@ def main():
         seed, build = RUNS[name]
         case = Case(name, seed)
         build(case, args.scale)
-        folder = args.out / "revised" if name in REVISED else args.out
-        folder.mkdir(parents=True, exist_ok=True)
-        path = case.save(folder)
+        args.out.mkdir(parents=True, exist_ok=True)
+        path = case.save(args.out)
         print(f"{path.relative_to(args.out)}: {len(case.lines)} lines, {path.stat().st_size} bytes, "
               f"{case.model.windows} windows after the last reset")
 

@@ -97,5 +97,5 @@ fails = "bench"
 # the same runs as the top's extra bench, with the top's RTL around the lane
 [[extra_bench]]
 top = "nlf_tb"
-files = ["rtl/common/nlf_regfile_128x64.v", "rtl/top/nlf_descriptor_table.v", "rtl/top/nlf_error_collector.v", "rtl/top/nlf_input_register.v", "rtl/top/nlf_offset_prepare.v", "rtl/top/nlf_reset_sync.v", "rtl/top/nlf_staging_fifo.v", "rtl/top/nlf_tile_tracker.v", "rtl/top/nlf_top_registers.v", "rtl/top/nlf_validity_broadcast.v", "rtl/top/nlf_window_dealer.v", "rtl/top/nlf_window_serializer.v", "rtl/nlf_top.v", "rtl/models/fakeregfile_128x64.v", "build/bench/nlf_tb.sv"]
+files = ["rtl/common/nlf_regfile_128x64.v", "rtl/top/nlf_descriptor_table.v", "rtl/top/nlf_error_collector.v", "rtl/top/nlf_input_register.v", "rtl/top/nlf_offset_prepare.v", "rtl/top/nlf_reset_sync.v", "rtl/top/nlf_staging_fifo.v", "rtl/top/nlf_tile_tracker.v", "rtl/top/nlf_top_registers.v", "rtl/top/nlf_validity_broadcast.v", "rtl/top/nlf_window_dealer.v", "rtl/top/nlf_window_serializer.v", "rtl/nlf_top.v", "rtl/models/fakeregfile_128x64.v", "tb/nlf_tb.sv"]
 plusargs = ["+test=beats_three_ends", "+test=beats_start_empty", "+test=beats_short", "+test=beats_held", "+test=beats_follow", "+test=beats_pairs", "+test=tiles_parent", "+test=errors_clear", "+test=offset_count", "+test=descriptor_run", "+test=ring_reset_access", "+test=split_count"]

@@ -110,5 +110,5 @@ reason = "words held still while the synchronized request or acknowledge that qu
 # table read; design.json holds the twelve runs that the bench check allows
 [[extra_bench]]
 top = "nlf_tb"
-files = ["build/bench/nlf_tb.sv"]
+files = ["tb/nlf_tb.sv"]
 plusargs = ["+test=beats_three_ends", "+test=beats_start_empty", "+test=beats_short", "+test=beats_held", "+test=beats_follow", "+test=beats_pairs", "+test=tiles_parent", "+test=errors_clear", "+test=offset_count", "+test=descriptor_run", "+test=ring_reset_access", "+test=split_count"]
