@@ -1,6 +1,50 @@
 Release runs
 ============
 
+Release 2.2 with the locked bench and cases
+-------------------------------------------
+
+Commit bcc4135 runs the locked ``tb/nlf_tb.sv`` and the locked case files unchanged, with ``ring.txt``,
+``ring_children.txt`` and ``resets.txt`` in the specification's current form, which the generator writes byte for
+byte. Its RTL, constraints, flow and stimulus are those of release 2.2. On 2026-12-25, in the project's folder on 15
+cores:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+   * - ``make test`` (19:07 to 19:16 UTC)
+     - exit 0; the committed cases are the generator's output (31 files), and ``make cases-check-bad`` fails on
+       ``ring.txt`` alone with ``tests/cases/cases_check/expected_value.patch``; bench, coverage, mutants and faults
+       pass at both levels; every directed bench, bad input and release 2.1 run as in release 2.2
+   * - ``make lane-final-views lane-gds top-final top-gds top-views THREADS=8`` (19:07 to 19:12 UTC)
+     - both levels from synthesis on; final DEFs identical to release 2.2's (below)
+   * - ``signoff run signoff/nlf_lane.toml --only function -j 2``
+     - design, bench, gatesim, coverage (lines 99.6%, branches 99.7%) and mutants (100.0%, control 100.0%) pass
+   * - ``signoff run signoff/nlf_top.toml --only function -j 2``
+     - design, bench, gatesim, coverage (lines 99.8%, branches 99.6%) and mutants (90.0%, control 85.0%, survivors
+       16, 91 and 96) pass
+   * - ``signoff run signoff/nlf_lane.toml --release -j 4`` (17 minutes)
+     - SIGNOFF PASS, 30 passed; setup +47.2 ps, hold +10.2 ps; record within 2% of ``runs/signoff.csv``
+   * - ``signoff run signoff/nlf_top.toml --release -j 8`` (28 minutes, after the lane's)
+     - SIGNOFF PASS, 30 passed; setup +53.4 ps, hold +8.6 ps; levels on the lane report above; record within 2%
+
+.. code-block:: text
+
+   9d8d1a3ad73bf126618d7b59d7a65f83e2bdbef0c56cab7841f862f6e37f5d18  build/nlf_lane/final.def
+   e1ff867b7ee87d01e64536bf7b216e56bb53014160c7c6d12a6a5583eec94c09  build/nlf_top/final.def
+   the committed cases are the generator's output (31 files)
+   FAIL ring.txt: differs from the generator's output
+   the comparison fails on the case that tests/cases/cases_check/expected_value.patch changes, as it must
+   SIGNOFF PASS nlf_lane: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   SIGNOFF PASS nlf_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+At the release bars only the design's own bench counts for mutants, so the top's release run also names survivors 9,
+15 and 99, which ``tiles_parent``, ``beats_pairs`` and ``split_count`` catch in the extra bench (``tb/README.rst``,
+Surviving mutants). Its mutants check again could not try survivors for equivalence, as the README's list of
+weaknesses says.
+
 Release 2.2
 -----------
 
